@@ -77,19 +77,19 @@ Words and tags
 Atom ``i`` of a word (0 to 7) sits at ``in_data[96*i+95 : 96*i]``, with x at
 bits 31:0, y at bits 63:32 and z at bits 95:64 of that slice.
 
-===  ========  ============================================  ==============
-Tag  Name      Action on each of the word's eight atoms      Counts a word
-===  ========  ============================================  ==============
-0    FORCE     integrate, then check the displacement         yes
-1    REBUILD   integrate, then set the reference to the new   yes
+===  ========  ==============================================  =============
+Tag  Name      Action on each of the word's eight atoms        Counts a word
+===  ========  ==============================================  =============
+0    FORCE     integrate, then check the displacement          yes
+1    REBUILD   integrate, then set the reference to the new    yes
                position (flag 0)
-2    LOAD_POS  position and reference take the data (flag 0)  yes
-3    LOAD_VEL  velocity takes the data, position is kept,     yes
+2    LOAD_POS  position and reference take the data (flag 0)   yes
+3    LOAD_VEL  velocity takes the data, position is kept,      yes
                then check the displacement
-4    CONFIG    write a scale entry, the threshold or an       no
+4    CONFIG    write a scale entry, the threshold or an        no
                attribute row
-5-7  reserved  taken and dropped                              no
-===  ========  ============================================  ==============
+5-7  reserved  taken and dropped                               no
+===  ========  ==============================================  =============
 
 Data words carry no address. The word counter gives the ``c``-th data word
 of a pass (``c`` from 0 to 127) the atoms ``8c`` to ``8c+7``, so atom ``i``
@@ -108,15 +108,15 @@ Configuration words
 A CONFIG word selects its target with ``in_data[1:0]`` and an index with
 ``in_data[14:8]``. The payload starts at bit 32.
 
-=====  ============  ==========================  ===========================
-[1:0]  Target        Index                       Payload
-=====  ============  ==========================  ===========================
-0      scale entry   ``in_data[13:8]``, the type ``in_data[63:32]``
-1      threshold     unused                      ``in_data[95:32]``
-2      attribute     ``in_data[14:8]``, the row  atom ``8r+j`` at
-       row                                       ``in_data[32j+63 : 32j+32]``
-3      none          unused                      dropped
-=====  ============  ==========================  ===========================
+=====  ============  ============================  ==============================
+[1:0]  Target        Index                         Payload
+=====  ============  ============================  ==============================
+0      scale entry   ``in_data[13:8]``, the type   ``in_data[63:32]``
+1      threshold     unused                        ``in_data[95:32]``
+2      attribute     ``in_data[14:8]``, the row    atom ``8r+j`` at
+       row                                         ``in_data[32j+63 : 32j+32]``
+3      none          unused                        dropped
+=====  ============  ============================  ==============================
 
 All other bits of a CONFIG word are ignored.
 

@@ -1,0 +1,155 @@
+Columbine-HB integration notes
+==============================
+
+Columbine-HB is handed over as one hard block, ``columbine_hb``, which contains
+the four partitions ``u_part0`` to ``u_part3`` and its 38 SRAM macros. It is
+planned at about 340 x 274 um. You place it as a whole, connect its four
+edges to the force accumulators, the pair pipelines, the neighbor-export
+queue and the test access, and feed its supply from bumps over its outline.
+The ports and their behaviour are specified in the Columbine-HB interface.
+How the block is built, and the figures behind its floorplan, are given in
+the Columbine-HB design specification.
+
+What you receive
+----------------
+
+The repository's Makefile builds the hand-off views from a clean checkout.
+None of them has been built yet. The README and ``runs/`` record what has
+been built and signed off.
+
+=======================  ===============================================  ===================
+Deliverable              Contents                                         Status
+=======================  ===============================================  ===================
+GDS                      the block with both partition levels and all     not yet delivered
+                         macros merged
+top netlist              gate-level ``columbine_hb`` with the partitions  not yet delivered
+                         as instances of ``hb_partition``
+partition abstracts      LEF and Liberty timing models of                 not yet delivered
+                         ``hb_partition`` at SS and FF
+block views              LEF, Liberty at SS and FF, and SPEF of           not yet delivered
+                         ``columbine_hb``
+constraints              SDC for the func, shift and capture modes at     not yet delivered
+                         both levels, at SS and FF
+IR reports               static IR drop of both levels for the integrate  not yet delivered
+                         and the shift workloads
+=======================  ===============================================  ===================
+
+The constraints of shift mode set the stagger tap by case analysis to the
+value that the loop locks to at each corner. Use them as delivered, because
+the staggered clocks are not defined without that value.
+
+Connecting the block
+--------------------
+
+Edges and layers
+~~~~~~~~~~~~~~~~
+
+=====  ======================================  ==================================
+Edge   Ports                                   Connect to
+=====  ======================================  ==================================
+south  ``in_*``, on M7                         force accumulators
+north  ``pp_*``, on M7                         pair pipelines
+east   ``ex_*``, on M4 and M6                  neighbor-export queue
+west   ``clk``, ``rst_n``, ``scan_clk``,       chip clock, reset and test access
+       ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+=====  ======================================  ==================================
+
+The block routes signals on M1 to M7 over its whole outline, and its power
+grid fills M8 and M9. Do not route chip signals across the block on any
+layer. The south and north pins are M7 shapes on the edge of the outline,
+so you reach them on M7 from outside the block.
+
+Clocks
+~~~~~~
+
+``clk`` is the functional clock, 740 ps at SS. ``scan_clk`` is the test
+clock, 5 ns with a 50% duty cycle, asynchronous to ``clk``. Each goes on one
+wire from its west pin to the clock hub at the centre of the block. The
+Liberty views give the block's insertion delay, and you must balance your
+clock to the block's ``clk`` pin against it. Declare the two
+clocks asynchronous to each other. No data passes between them.
+
+Reset
+~~~~~
+
+``rst_n`` is active low. It may be asserted asynchronously and is
+synchronized inside the block. Its minimum length, and what a reset clears,
+are given in the Columbine-HB interface, section Reset. In test mode the
+synchronizer is bypassed and ``rst_n`` acts on the next ``scan_clk`` edge.
+
+Test pins
+~~~~~~~~~
+
+In functional use you hold ``test_mode`` and ``scan_en`` at 0, and you may
+hold ``scan_clk`` low. For test you connect the 32 chains (``scan_in[31:0]``
+and ``scan_out[31:0]``) to your test access. The chains are balanced within
+5%, at an estimated 1,440 flops each, so one load takes about 1,440 x 5 ns =
+7.2 us.
+
+Supply and bumps
+~~~~~~~~~~~~~~~~
+
+Supply enters from bumps on a 50 um grid over the whole outline, with VDD and
+VSS alternating as on a checkerboard. Each bump is modelled as a 25 um pad
+on the M9 straps beneath it, and the M9 straps are part of the block's LEF
+view. Your bump map must keep this grid over the block. The block's static IR
+drop is held to 3% per rail at 1.25 times the workload power, measured from
+the bumps, so any drop above the bumps is the chip's.
+
+Test-mode sequence
+------------------
+
+The shift clocks of the six shift groups are staggered by a delay-locked
+loop, which must calibrate before you shift. Follow these steps:
+
+#. With ``test_mode`` at 0 and ``scan_en`` at 0, start ``scan_clk`` at 5 ns.
+   Two edges with ``test_mode`` low reset the loop.
+#. Raise ``test_mode``. A calibration window of 512 ``scan_clk`` cycles
+   (2.56 us) starts. Keep ``scan_clk`` running and ``scan_en`` at 0 until it
+   ends. Nothing is shifted in the window.
+#. Before every change of ``scan_en``, hold ``scan_clk`` low for at least two
+   periods (10 ns), and keep it low for two more after the change.
+#. Raise ``scan_en`` and shift. Lower ``scan_en`` and pulse ``scan_clk`` to
+   capture. Repeat this step and the previous one for every pattern.
+#. Lower ``test_mode`` to return to functional mode. The next rise of
+   ``test_mode`` calibrates again.
+
+The window, the tap and the ``scan_en`` rule are specified in the
+Columbine-HB interface, sections Stagger calibration and Rules for scan_en.
+The rule is not checked by the block. If you break it, the later groups lose
+or gain a shift edge.
+
+What you must hold
+------------------
+
+The block meets its timing with the following budgets outside it. Each
+figure is the time that your logic may take, before the input reaches the
+block's pin or after the output leaves it, measured from ``clk`` (or
+``scan_clk``) at the block's pin.
+
+============================  =================  ==========================
+Ports                         Mode               Outside the block
+============================  =================  ==========================
+``in_*``                      func               400 ps, in and out
+``pp_*``                      func               300 ps, in and out
+``ex_*``                      func               370 ps, in and out
+``scan_*``                    func               20% of 740 ps, 148 ps
+every port                    shift, capture     20% of 5 ns, 1 ns
+============================  =================  ==========================
+
+The minimum delay outside the block is 0 in every mode, so every input must
+hold until the clock edge at the block's pin. The block is timed with these
+conditions at its ports:
+
+====================  ===========================
+Condition             Value
+====================  ===========================
+input driver          ``BUFx2_ASAP7_75t_R``
+output load           10 fF
+setup uncertainty     22 ps
+hold uncertainty      8 ps
+====================  ===========================
+
+A stronger load or a weaker driver than these is outside what has been
+timed. Put a buffer of your own at the pin if your wire is long.

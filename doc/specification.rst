@@ -1,0 +1,559 @@
+Columbine-HB design specification
+=================================
+
+Columbine-HB is the atom home buffer of a molecular-dynamics node chip. It
+keeps the position, velocity and neighbor-list reference position of 1,024
+home atoms and makes one pass over them in every time step. In that pass it
+takes the summed forces eight atoms at a time, updates each atom's velocity
+and position in place, checks how far the atom has moved since the last
+neighbor-list rebuild, and sends the updated atoms to the pair pipelines and
+to the neighbor-export queue.
+
+The block is built in ASAP7 for 1.35 GHz (740 ps) at the slow corner (SS,
+0.63 V, 100 C). It consists of a top, ``columbine_hb``, and four identical
+hardened partitions of 256 atoms, ``hb_partition``, placed as ``u_part0`` to
+``u_part3``. The planned size is about 310,000 cells (about 70,000 in each
+partition and 30,000 of the top's own) and 38 SRAM macros.
+
+What is seen at the ports, and what the configuration words write, is
+specified in the Columbine-HB interface. This page does not repeat it. It
+describes how the block is built and derives the sizes and margins behind
+it.
+
+.. note::
+
+   The areas, cell and flop counts, power and track figures on this page are
+   planning estimates. They are redone from the first placement. Measured
+   figures are kept in the README and in ``runs/``, not here.
+
+Structure
+---------
+
+============  ===================  ============================================
+Level         Unit                 Function
+============  ===================  ============================================
+top           input stage          port registers, two-entry skid, tag decode,
+                                   word counter, ``in_ready``
+top           attribute table      ``u_attr0`` and ``u_attr1``, one row of
+                                   eight attributes for each data word
+top           scale table          64 entries of 32 bits in clock-gated flops,
+                                   eight lookups per cycle by atom type
+top           distribution         ``frc_*`` registers beside the port edge of
+                                   each partition
+top           merge and output     record assembly, shared output buffer,
+                                   ``pp_*`` and ``ex_*`` port registers, OR of
+                                   the rebuild flags
+top           control              reset synchronizer, advance root,
+                                   configuration decode
+top           test                 clock hub, lockup latches, scan head and
+                                   tail flops
+partition     lane (``LANES``)     force times scale, velocity and position
+                                   update, write back, displacement check
+partition     memories             nine macros, see `Memories`_
+============  ===================  ============================================
+
+``LANES`` is the sizing parameter. It is 2 in the design as built. The case
+``LANES = 1`` is described under `Sizing parameter`_.
+
+Atom mapping
+------------
+
+Data word ``c`` of a pass (``c`` from 0 to 127) carries atoms ``8c`` to
+``8c+7``. The word is split across the partitions so that every partition
+receives two atoms of every word and all four work in step.
+
+=====================  ========================================================
+Item                   Partition ``k`` (0 to 3)
+=====================  ========================================================
+force slice            ``in_data[192k+191 : 192k]``
+atoms                  ``8c+2k`` on lane 0, ``8c+2k+1`` on lane 1
+memory word            address ``c``, lane 0 in bits 31:0, lane 1 in bits 63:32
+records                ``2k`` and ``2k+1``, at ``pp_data[256k+255 : 256k]`` and
+                       the same bits of ``ex_data``
+=====================  ========================================================
+
+A partition therefore holds 128 words of two atoms, 256 atoms in all. Row
+``c`` of the attribute table holds the eight attributes of word ``c`` (8 x
+32 = 256 bits, the width of one ``fakeram7_64x256`` row). Rows 0 to 63 are
+in ``u_attr0`` and rows 64 to 127 in ``u_attr1``, so bit 6 of the word
+counter selects the macro. The scale table has 64 x 32 = 2,048 flops and
+eight read ports, one per atom of the word, addressed by the type field
+(attribute bits 23:18). Each partition receives the two scales of its atoms
+on ``frc_scale``.
+
+Pipeline
+--------
+
+The pipeline is planned as follows. Every stage is a register loaded
+through a clock gate whose enable is the registered advance signal (see
+`Flow control`_).
+
+=====  ======================================================================
+Cycle  Stage
+=====  ======================================================================
+0      input port register, tag decode
+1      attribute read, addressed from the word counter one cycle early
+2      scale lookup register
+3      ``frc_*`` register beside the partition's port edge
+4      partition input register, position and velocity reads issued
+5-7    force times scale, 32 x 32 bits signed by unsigned, in three stages,
+       position and velocity data arrive
+8      new velocity, velocity written back
+9      new position, position written back, ``upd_pos`` register, reference
+       read or written
+10     record register in the top (attributes delayed by 10 cycles)
+11     output buffer, ``pp_*`` port register
+12     ``ex_*`` port register, an extra stage for the route to the east edge
+=====  ======================================================================
+
+A word is loaded into the input register by the edge that completes its
+handshake. The ``pp_*`` port register is the 12th register on its path and
+the ``ex_*`` port register the 13th, so a beat is valid 12 cycles after its
+word on the pair-pipeline stream and 13 cycles after it on the export stream.
+Against the limit of 16 cycles this leaves 16 - 13 = 3 cycles, which may be
+spent on timing fixes. How latency is counted and reported is given in the
+Columbine-HB interface, section Timing and throughput.
+
+The displacement check runs beside the output path. The reference position
+is read or written at cycle 9, the difference is formed at cycle 10, the
+squares at cycles 11 and 12, and the sum is compared at cycle 13, with the
+threshold carried along to the compare stage. The flags therefore arrive
+after their records, and ``ex_pass_done`` waits for the last flag as well as
+for the last beat on both streams.
+
+Throughput and pass length
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With every handshake open, the block takes one word of eight atoms per
+cycle, 8 x 1.35 GHz = 10.8 G atoms/s. A pass of 128 words occupies the force
+bus for 128 cycles (94.8 ns). Its last beat follows its last word by 13
+cycles, so a pass ends within 128 + 13 = 141 cycles (104.4 ns) of its first
+word. The limit is 128 + 16 = 144 cycles.
+
+Memories
+--------
+
+The block contains 2 + 4 x 9 = 38 macros. Their sizes come from the kit's
+LEF views. The power figures are the estimates used for IR analysis.
+
+=========================  ====================  =====  ==============  ======  ======  ========  ======
+Instances                  Macro                 Count  Size (um)       um2     mW      um2 all   mW all
+=========================  ====================  =====  ==============  ======  ======  ========  ======
+``u_attr0``, ``u_attr1``   fakeram7_64x256       2      33.25 x 46.80   1,556   6.0     3,112     12
+``u_pos_*``, ``u_vel_*``   fakeregfile_128x64    24     8.36 x 33.60    281     4.0     6,742     96
+``u_ref_*``                fakeram7_128x64       12     16.72 x 21.60   361     2.5     4,334     30
+total                                            38                                     14,188    138
+=========================  ====================  =====  ==============  ======  ======  ========  ======
+
+Each partition contains ``u_pos_x``, ``u_pos_y``, ``u_pos_z``, ``u_vel_x``,
+``u_vel_y``, ``u_vel_z`` (1R1W) and ``u_ref_x``, ``u_ref_y``, ``u_ref_z``
+(single port), one per axis, with two atoms per 64-bit word. That is 6 x 281
++ 3 x 361 = 2,769 um2 of macros per partition.
+
+Every macro sits behind a wrapper, and the project provides its own
+behavioural model for each, because the kit has none with these ports. A
+macro's read data must hold while the macro is not enabled. In shift mode
+``scan_en`` forces every macro enable off.
+
+The access pattern is free of port conflicts by construction:
+
+- A position or velocity word is read at cycle 4 and written at cycle 9. The
+  same address is next used by the word of the following pass, at least 128
+  data words later, so a read and a write of one word never overlap.
+- Every data word uses its reference word once, at cycle 9. It is read for
+  FORCE and LOAD_VEL and written for REBUILD and LOAD_POS. Two words never
+  meet on the single port, in back-to-back passes of any tags.
+
+Flow control
+------------
+
+The pipeline has no elasticity between stages. One advance signal, ``adv``,
+moves every stage of the top and of all four partitions together, through
+the clock-gate enables. It is computed at a single root in the top, and
+registered once more at the input of each partition and once for the top's
+own stages. All stages thus see the same value in the same cycle. About
+2,000 clock gates receive these copies.
+
+Records enter a shared output buffer, which has one read pointer for each
+stream. ``pp_ready`` and ``ex_ready`` act in the cycle in which they arrive,
+on the hold enables of their stream's port register and read pointer, so a
+refused beat stays on the port. Registered copies of both readies feed the
+advance root, which lowers ``adv`` while the buffer cannot take every word
+in flight towards it. ``in_ready`` comes from a register and is backed by the
+two-entry input skid.
+
+The ready paths and the partition ports have these budgets at 740 ps:
+
+=================================  ======================  ========
+Path                               Arithmetic              Budget
+=================================  ======================  ========
+``pp_ready`` to its hold enables   740 - 300 - 22          418 ps
+``ex_ready`` to its hold enables   740 - 370 - 22          348 ps
+partition port, partition side     45% of 740              333 ps
+partition port, top side           55% of 740, less 22     385 ps
+=================================  ======================  ========
+
+The ready budgets cover the route from the pin, the fanout to a few dozen
+clock-gate enables and the enable setup. ``pp_ready`` enters on the north
+edge and crosses ``u_part2`` or ``u_part3`` on M7 to reach the band.
+``ex_ready`` enters at the east end of the band and has 70 ps less.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+With ``LANES = 1`` each partition has one lane. ``in_ready`` falls for one
+cycle after every data word, while ``adv`` still moves every cycle. The lane
+handles atom ``8c+2k`` in the word's own cycle and atom ``8c+2k+1`` in the
+bubble, writes the position and velocity halves through the write mask of
+the 1R1W macros, and writes the reference word once with both halves. A pass
+then takes 256 cycles plus the latency, at four atoms per cycle.
+
+Clocks
+------
+
+==============  =============  ==========================  ==================
+Clock           Port           Period                      Use
+==============  =============  ==========================  ==================
+``clk``         west edge      740 ps (1.35 GHz at SS)     functional mode
+``scan_clk``    west edge      5 ns (200 MHz),             shift and capture
+                               asynchronous to ``clk``
+==============  =============  ==========================  ==================
+
+Each clock runs on one wire to the clock hub at the centre of the band. The
+hub contains the delay-locked stagger and, for each of the six shift groups,
+a bypass multiplexer and a group clock multiplexer, so every group's clock
+starts from the same point in every mode. The hub drives the top's tree and
+the four partition clock ports. The top's tree is balanced to the insertion
+delay given by the partitions' timing views. Otherwise every bit that crosses
+a partition boundary would need hold buffers.
+
+The modes and the levels of ``test_mode`` and ``scan_en`` that select them
+are given in the Columbine-HB interface, section Test modes. In shift mode
+each group takes its own slot of the stagger. In capture mode every group
+takes ``scan_clk`` through its bypass, aligned. The stagger's select pin is
+set by case analysis in capture, because the capture pulse comes only after
+``scan_en`` has settled.
+
+Shift groups
+~~~~~~~~~~~~
+
+There are six shift groups, one for each partition and two for the top's own
+flops, with edges in six slots T/6 = 5,000 / 6 = 833 ps apart.
+
+====  ===========  =========================================  ======  =====  ========
+Slot  Group        Flops                                      Count   Share  Edge
+====  ===========  =========================================  ======  =====  ========
+0     ``u_part0``  partition                                  7,000   15%    0
+1     top A        south half of the band, chain heads and    9,000   20%    833 ps
+                   tails of ``u_part0`` and ``u_part1``
+2     ``u_part1``  partition                                  7,000   15%    1,667 ps
+3     ``u_part2``  partition                                  7,000   15%    2,500 ps
+4     top B        north half of the band, chain heads and    9,000   20%    3,333 ps
+                   tails of ``u_part2`` and ``u_part3``
+5     ``u_part3``  partition                                  7,000   15%    4,167 ps
+====  ===========  =========================================  ======  =====  ========
+
+The counts are estimates, about 46,000 scan flops in all. No group may clock
+more than a quarter of them. A single top group would hold 18,000 / 46,000 =
+39%, which is why the top is split. If the top grows past half of all scan
+flops, each half exceeds a quarter again, and the top must take a third group
+with slots at T/7.
+
+Scan chains
+~~~~~~~~~~~
+
+There are 32 top-level chains (``scan_in[31:0]``, ``scan_out[31:0]``) and six
+segments in each partition (``scan_in[5:0]``, ``scan_out[5:0]``). Every
+top-level chain starts and ends in top flops. It either runs from ``scan_in``
+through head flops of top A or top B, one segment of an adjacent partition
+and tail flops of the same top group to ``scan_out``, or stays inside one top
+group. With the estimated counts the 24 partition segments hold 7,000 / 6 =
+1,167 flops each and the mean chain is 46,000 / 32 = 1,438 flops, so each
+chain through a partition takes about 271 top flops, and the eight chains of
+top flops alone take the other 18,000 - 24 x 271 = 11,500 (1,438 each). The
+counts of chains and segments are confirmed from the first synthesis so that
+every chain lies within 5% of the mean.
+
+Scan flops are SDFHx1 class cells, which have no asynchronous reset, so every
+reset in the RTL is synchronous. Clock gates are ICGx class cells behind a
+wrapper, with ``scan_en`` on the test enable.
+
+A crossing between groups spans one slot. Where the capturing group's slot
+is later than the launching group's, a lockup latch is inserted. It is
+clocked by the launching group's clock and is transparent while that clock
+is low.
+
+======================  ==============  ============
+Crossing                Slots           Lockup latch
+======================  ==============  ============
+``u_part0`` to top A    0 to 1          yes
+top A to ``u_part1``    1 to 2          yes
+``u_part2`` to top B    3 to 4          yes
+top B to ``u_part3``    4 to 5          yes
+top A to ``u_part0``    1 to 0          no
+``u_part1`` to top A    2 to 1          no
+top B to ``u_part2``    4 to 3          no
+``u_part3`` to top B    5 to 4          no
+======================  ==============  ============
+
+Before skew and cell delays, the margins at T = 5 ns are:
+
+===========================  ===============================  ================================
+Crossing                     Hold                             Setup
+===========================  ===============================  ================================
+later capture, with latch    2,500 - 833 = 1,667 ps           5,000 - 2,500 + 833 = 3,333 ps
+earlier capture, no latch    833 ps                           5,000 - 833 = 4,167 ps
+===========================  ===============================  ================================
+
+The scan port registers sit in top A (slot 1) and top B (slot 4), 2.5 ns
+apart. The top's sign-off configuration lists them as timing offsets for
+that reason.
+
+Stagger
+~~~~~~~
+
+Fixed delay chains cannot space the slots at both corners, because cell
+delays at FF are about half those at SS (HB4xp67 rises in about 88 ps at SS
+and 45 ps at FF). Chains cut for T/6 at SS would bunch the FF edges into the
+first half of the period. The stagger is therefore delay-locked.
+
+Six delay units of matched inverter pairs are connected in series, and slot
+``k`` takes the output of unit ``k`` (slot 0 takes ``scan_clk`` itself). Each
+unit has a fixed part of 12 pairs and six binary-weighted sections of 1 to
+32 pairs. A coarse setting of 6 bits, shared by all six units, selects the
+sections, so one coarse step moves the total delay by six pairs. A fine
+setting ``f`` of 0 to 5 adds one extra pair to ``f`` of the units, spread so
+that slot ``k`` receives the whole number of them nearest to ``f`` x ``k``/6.
+One fine step moves the total delay by one pair.
+
+A phase detector samples the output of unit 6 on the next ``scan_clk`` edge.
+The sample passes a two-flop synchronizer, and this input is a listed
+asynchronous path. The loop takes coarse steps until the detector first
+reverses, then fine steps. It moves the tap once every six ``scan_clk``
+cycles, because a change needs one period to pass the line and three edges
+to pass the detector. Stepping faster would make it dither by more than one
+step.
+
+The loop moves the tap only in the calibration window, while every group
+runs on the bypass, and holds it while the groups shift, so the staggered
+clocks never glitch. The window is defined in the Columbine-HB interface,
+section Stagger calibration.
+
+The stagger target is slot ``k`` at ``k`` x T/6 from the edge of
+``u_part0``, within 10% of T/6 (83 ps), at SS and at FF, and a high time of
+45 to 55% of the period at the root of each group. Once the loop has locked,
+slot ``k`` carries the errors of ``k`` units, so every unit must be within
+83 / 5 = 16.7 ps of T/6 for slot 5 to meet the target. This bounds the tap
+step at SS, where a step is longest, before the skew between the groups'
+trees is counted.
+
+Start tap
+^^^^^^^^^
+
+The phase detector sees only the total delay ``D`` of the six units modulo
+the period. Its sample reads high when ``D`` modulo T lies between 0.5T and T (too short, so the tap
+grows) and low when it lies between 0 and 0.5T (too long, so the tap
+shrinks). From any start with ``D`` between 0.5T and 1.5T the only balance
+point is ``D`` = T. Outside that range the loop goes wrong:
+
+- From the shortest tap (``D`` below 0.5T) it shrinks the tap and stays at
+  the shortest setting.
+- From a long tap (``D`` above 1.5T) it grows the tap towards ``D`` = 2T.
+  Each unit then delays T/3, slots 1 and 4 coincide, and top A and top B,
+  about 18,000 / 46,000 = 39% of the scan flops, shift on the same edge.
+  Slots 0 and 3, and slots 2 and 5, coincide as well, with 30% each.
+
+The hub therefore loads a defined start tap at the beginning of every
+calibration. Its total delay must lie between 0.5T and 1.5T at every corner.
+Because the delay of a tap at SS is about twice its delay at FF, one tap
+meets this at both corners, at about 0.7T at FF and 1.4T at SS. Such a tap
+exists only while the ratio of SS to FF delay stays below 3. A directed
+simulation of the loop, with delay models for the SS and FF stage delays,
+must lock from the start tap to T at both corners.
+
+=========================  ==========================================
+Item                       Value
+=========================  ==========================================
+start tap                  coarse 20, fine 0
+start delay at FF          from the stagger simulation
+start delay at SS          from the stagger simulation
+locked tap at FF           from the stagger simulation
+locked tap at SS           from the stagger simulation
+=========================  ==========================================
+
+The start tap is a parameter of the clock hub. The delays and locked taps are
+filled in from the stagger simulation in ``tests/stagger`` once it has run.
+Sign-off times shift mode at each corner with the tap that the loop locks to
+there, set by case analysis and computed by a project script from the routed
+layout's delays. If the locked loop cannot be closed in time, fixed chains
+sized at SS stand in, and the FF spacing becomes a listed miss.
+
+Changing scan_en
+~~~~~~~~~~~~~~~~
+
+The rule is given in the Columbine-HB interface, section Rules for scan_en.
+``scan_en`` switches the group multiplexers between the staggered and the
+aligned clock. If it changes while a staggered edge is still on its way, the
+later groups see an early edge from the aligned clock and lose their own
+(one shift bit lost in every pattern), and the return to shift gives an extra
+edge. When locked, the last staggered edge comes 5T/6 = 4.2 ns after the
+``scan_clk`` edge, and at the start tap it comes at most 5/6 x 1.5T = 6.25 ns
+after it. Two periods of ``scan_clk`` held low (10 ns) cover both.
+
+Reset
+~~~~~
+
+``rst_n`` enters on the west edge and goes to a two-flop synchronizer in the
+hub. The synchronizer drives a registered synchronous reset to the top and to
+each partition's ``rst_n`` port, where it is registered once more. In test
+mode ``test_mode`` bypasses the synchronizer. The scan clock domain contains
+only the stagger loop. The minimum reset length and what a reset clears are
+given in the Columbine-HB interface, section Reset.
+
+Floorplan
+---------
+
+The top is a horizontal band across the full width of the die, between two
+rows of two partitions. The band contains every top cell, the clock hub at
+its centre and the two attribute macros on either side of the hub. The
+partitions are placed as mirrored pairs, each with its port edge facing the
+band.
+
+===========  ==========  ===========  ==================================
+Instance     Position    Orientation  Port edge
+===========  ==========  ===========  ==================================
+``u_part0``  south-west  R0           north, towards the band
+``u_part1``  south-east  MY           north, towards the band
+``u_part2``  north-west  MX           south, towards the band
+``u_part3``  north-east  R180         south, towards the band
+===========  ==========  ===========  ==================================
+
+Left and right partitions are 4 um apart. This channel is plain and contains
+no cells (the limit is 10 um). All signal pins of a partition are on its port
+edge, with ``clk`` at the centre of that edge.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+Utilization counts placed cells after scan insertion, clock tree and repair,
+taps and macros, over the core. Synthesized area grows by 8 to 24% on the way
+to the placed design, so the outline is sized from the placed estimate:
+
+- placed cells about 9,500 um2, macros 2,769 um2, together 12,270 um2
+- at 66%, 12,270 / 0.66 = 18,590 um2
+- planned outline 168 x 110 um = 18,480 um2, which gives 12,270 / 18,480 =
+  66.4%
+
+The planned outline is therefore slightly too small for 66%, and any core
+margin inside it raises the utilization further. At 169 x 110 um
+(18,590 um2) it would be 66.0%. These are estimates. The outline
+is redone from the first placed full-size partition, and the resulting die
+area joins the limits as a goal at RTL freeze.
+
+Band
+~~~~
+
+The band's height is set by the export pins on its east end. There are 1,029
+``ex_*`` pins (1,028 outputs and ``ex_ready``). On the 48 nm pitch of M4 they
+take 1,029 x 0.048 = 49.4 um. The band is planned at 54 um, whose east end
+has 1,125 M4 tracks and 843 M6 tracks, so the pins, split over the two
+layers, can keep a free track between neighbours. The attribute macros are
+46.8 um tall, which also fits inside 54 um but leaves only 7.2 um for the
+halo and the rows above and below them.
+
+The band holds about 8,000 to 9,300 um2 of placed top cells and 3,112 um2 of
+attribute macros in 340 x 54 = 18,360 um2, a density of 61 to 68%, and also
+carries all bus routing.
+
+Die
+~~~
+
+The die is two partitions and the channel wide, and two partitions and the
+band tall:
+
+- width 2 x 168 + 4 = 340 um
+- height 2 x 110 + 54 = 274 um
+- aspect ratio 340 / 274 = 1.24 (the target is about 1.25:1)
+- area 340 x 274 = 93,160 um2, or 0.093 mm2
+
+Pins
+~~~~
+
+============  ==================================================  =====  ============================
+Edge          Ports                                               Pins   Layer and route
+============  ==================================================  =====  ============================
+south         ``in_valid``, ``in_ready``, ``in_tag``,             773    M7 pins over ``u_part0``
+              ``in_data``                                                and ``u_part1``, straight
+                                                                         north on M7 to the band
+north         ``pp_valid``, ``pp_ready``, ``pp_last``,            1,027  M7 from the band, straight
+              ``pp_data``                                                north over ``u_part2`` and
+                                                                         ``u_part3``
+east          ``ex_valid``, ``ex_ready``, ``ex_last``,            1,029  along the band on M4 and M6,
+              ``ex_data``, ``ex_pass_done``, ``ex_rebuild``              pins on its east end
+west          ``clk``, ``rst_n``, ``scan_clk``, ``scan_en``,      69     band's west end
+              ``test_mode``, ``scan_in``, ``scan_out``
+============  ==================================================  =====  ============================
+
+On the south edge, the pins of each partition's slice lie in the half of the
+edge on that partition's side. Every port has a buffer in the band.
+
+Layers and bus crossing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6 and expose their supply as M6 straps. The top
+routes on M1 to M7 and builds its grid on M7, M8 and M9. Its M7 straps cross
+the partitions' M6 straps, and M8 and M9 carry only power.
+
+Of the bus bits, the 768 force bits and the 1,026 north-bound bits of the
+pair-pipeline stream cross the partitions on M7, and the 1,028 east-bound
+bits of the export stream stay in the band. Each pair of partitions has
+2 x 168 um / 0.064 um = 5,250 vertical M7 tracks, and only one bus crosses
+each pair:
+
+=============  =====================  ======  ==============
+Row            Bus                    Wires   M7 tracks used
+=============  =====================  ======  ==============
+south pair     force bus              773     15%
+north pair     pair-pipeline stream   1,027   20%
+=============  =====================  ======  ==============
+
+The top's M7 power straps take their share of the same tracks.
+
+Power and IR drop
+-----------------
+
+The power of a full-rate integrate pass at 1.0 times is estimated as
+follows.
+
+==========  ==========================================  ============
+Part        Basis                                       Power
+==========  ==========================================  ============
+macros      24 x 4 + 12 x 2.5 + 2 x 6 mW                138 mW
+clock       estimate                                    about 70 mW
+datapath    estimate                                    about 70 mW
+total                                                   about 280 mW
+==========  ==========================================  ============
+
+Over the die of 0.093 mm2 that is 280 / 0.093 = 3.0 W/mm2 at 1.0 times and
+3.8 W/mm2 at 1.25 times. The top's M7 to M9 mesh is sized from this
+estimate.
+
+Static IR drop is limited to 3% per rail at 1.25 times the power of each
+workload (a full-rate integrate pass on random data, and shift with half the
+flops toggling at 200 MHz). Drop is linear in power, so the budget is
+3 / 1.25 = 2.4% at 1.0 times. The levels share it, because their drops add.
+
+=============  ===========  ==============================================
+Level          IR at 1.0 x  Measured by
+=============  ===========  ==============================================
+partition      0.5%         sign-off's IR check of ``hb_partition``
+top            1.9%         sign-off's IR check of ``columbine_hb``
+sum            2.4%         both, and the project's shift-workload script
+=============  ===========  ==============================================
+
+Supply enters from bumps on a 50 um grid over the whole outline, with VDD and
+VSS alternating as on a checkerboard. Each bump is modelled as a 25 um pad
+that feeds the M9 straps beneath it. With bumps of one rail this far apart, a
+mesh like the kit's reference drops about 5% at the top, so M8 and M9 must be
+far denser than stock. The split between the levels is revisited once both
+have a first figure, with the sum held at 2.4%.
