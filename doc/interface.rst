@@ -213,14 +213,15 @@ Reset
 ``rst_n`` is asserted asynchronously and is released synchronously inside
 the block by a two-flop synchronizer and a registered distribution to the
 top and the partitions. You must hold ``rst_n`` low for at least 8 rising
-edges of ``clk``. That covers the synchronizer (2 edges), the distribution
-register at the top and the partition port register (2 edges), and the
-pipeline's valid bits, which are cleared on the first edge at which the
-internal reset is seen.
+edges of ``clk``. That covers the synchronizer and its output register (3
+edges), the distribution register at the top and the partition port register
+(2 edges), and the pipeline's valid bits, which are cleared on the first edge
+at which the internal reset is seen.
 
 While the logic behind a port is in reset, that port takes and offers
 nothing. ``in_ready``, ``pp_valid``, ``ex_valid`` and ``ex_pass_done`` are 0
-from the second edge after ``rst_n`` falls until the internal reset ends.
+from the third edge after ``rst_n`` falls until the internal reset ends. A
+word taken in the first two cycles after ``rst_n`` falls is dropped.
 ``in_ready`` rises no later than 6 cycles after ``rst_n`` rises. A word that
 you offer in the first cycle after ``rst_n`` rises is taken as soon as
 ``in_ready`` is 1, exactly like any later word.
