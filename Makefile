@@ -1,0 +1,70 @@
+# Columbine-HB build
+
+# Every result is rebuilt from the committed files into build/. A stage
+# reruns when the content of its inputs changes (see flow/common/stages.mk).
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/common/stages.mk
+include flow/partition/partition.mk
+-include flow/top/top.mk
+-include tools/sim*.mk
+
+.PHONY: help tools-check test test-signoff test-flow test-early test-check test-cases clean
+
+# Simulation tests of tools/sim*.mk
+SIM_TESTS ?= bench-own test-partition test-stagger
+
+help:
+	@echo "make synth-partition      synthesis of hb_partition into build/synth/"
+	@echo "make place-partition      floorplan, scan and placement into build/hb_partition/"
+	@echo "make route-partition      clock tree, global and detailed route"
+	@echo "make final-partition      final layout, netlist and GDS"
+	@echo "make abstract-partition   LEF and Liberty of the routed partition"
+	@echo "make check-partition      floorplan and scan targets on the placed and routed layout"
+	@echo "make early-partition      sign-off of constraints and taps on the placed layout"
+	@echo "make test                 what CI runs"
+
+# Refuse to run without the installed tools
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is missing"; exit 1; }; done
+	@test -f "$(FLOW_HOME)/Makefile" || { echo "tools-check: FLOW_HOME has no flow"; exit 1; }
+	@test -f "$(SIGNOFF_SDC_HELPER)" || { echo "tools-check: no sign-off SDC helper"; exit 1; }
+	@echo "tools-check: $(TOOL_COMMANDS) found"
+
+# Lock, design and bench sign-off at every level
+test-signoff: signoff-partition-bench $(TOP_SIGNOFF_TESTS)
+
+# The flow at full size, as far as each level goes
+test-flow: gate-partition $(TOP_FLOW_TESTS)
+
+# Early sign-off at every level
+test-early: early-partition $(TOP_EARLY_TESTS)
+
+# Floorplan and scan targets, and the check's own bad input
+test-check: check-partition test-cases $(TOP_CHECK_TESTS)
+
+# The bad layout breaks six targets. The check must run to its end and
+# name each of them; a crash or an early stop is a failure here too.
+CASE_MISSES := utilisation pin_sides macros keepouts scan_chains chain_balance
+
+test-cases:
+	@echo "floorplan check on tests/cases/floorplan_bad.def, which must fail"
+	@mkdir -p build
+	@$(call check_targets,tests/cases/floorplan_bad.def,flow/partition/targets.tcl,bad,$(PARTITION_LEFS)) \
+	  > build/check_cases.log 2>&1; status=$$?; grep -h "^  miss" build/check_cases.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^check_targets: 6 missed" build/check_cases.log; then \
+	  tail -5 build/check_cases.log; echo "test-cases: the check did not fail the bad layout as expected"; exit 1; fi; \
+	for miss in $(CASE_MISSES); do grep -q "^  miss  $$miss " build/check_cases.log \
+	  || { echo "test-cases: $$miss was not found missed"; exit 1; }; done
+	@echo "test-cases: the check failed the bad layout on its six targets, as it must"
+
+test: test-signoff $(SIM_TESTS) test-flow test-early test-check
+
+clean:
+	rm -rf build/synth build/hb_partition build/signoff/hb_partition*

@@ -1,0 +1,141 @@
+# Flow result gate
+
+# Run in the layout tool with GATE_ODB (the last stage's database),
+# GATE_SLOW_LIBS, GATE_FAST_LIBS, GATE_DRC (the router's report, or empty
+# before detailed routing), GATE_PENDING and GATE_NAME. Each check prints
+# one line. A miss fails the run unless signoff/pending lists the key that
+# the line names.
+set name $::env(GATE_NAME)
+set odb $::env(GATE_ODB)
+set stage [file rootname $odb]
+puts "check_flow: $name, $odb"
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env(GATE_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $odb
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Read the constraints as the stage left them, and count names that match nothing
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
+sta::redirect_string_begin
+read_sdc $stage.sdc
+set sdc_text [sta::redirect_string_end]
+set unmatched [regexp -all -line {(not found|matches nothing|no objects)} $sdc_text]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set routed_stage [file exists $::env(GATE_DRC)]
+set spef_files [glob -nocomplain $stage*.spef]
+set extraction_fault ""
+if {[llength $spef_files]} {
+  foreach corner {slow fast} {
+    set file [lsearch -inline -glob $spef_files *$corner*]
+    if {$file eq ""} {
+      set file [lindex $spef_files 0]
+    }
+    read_spef -corner $corner $file
+  }
+  set parasitics "extracted by the flow"
+} elseif {$routed_stage} {
+  # Extract once and give both corners the same wires; extraction in a
+  # session of two corners annotates only one of them
+  set spef $stage.gate.spef
+  if {[catch {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $spef
+  } message]} {
+    set extraction_fault $message
+    estimate_parasitics -placement
+    set parasitics "estimated from placement, since extraction failed"
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+    set parasitics extracted
+  }
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+# Pending keys of the project's own scripts
+set pending {}
+if {[file exists $::env(GATE_PENDING)]} {
+  set channel [open $::env(GATE_PENDING)]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $channel
+}
+set misses 0
+proc gate {check ok text} {
+  set key "$::name-flow-$check"
+  if {$ok} {
+    puts [format "  ok       %-14s %s" $check $text]
+  } elseif {$key in $::pending} {
+    puts [format "  pending  %-14s %s (listed as %s)" $check $text $key]
+  } else {
+    puts [format "  miss     %-14s %s (not listed as %s)" $check $text $key]
+    incr ::misses
+  }
+}
+
+gate sdc [expr {!$unmatched}] "$unmatched constraints that match nothing"
+
+# Unconstrained endpoints
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set setup_text [sta::redirect_string_end]
+set unconstrained 0
+regexp {Warning: There (?:is|are) (\d+) unconstrained endpoints?} $setup_text -> unconstrained
+gate constrained [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
+
+# Supply: every supply pin of every instance on a supply net
+set block [ord::get_db_block]
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+}
+gate supply [expr {$loose == 0}] "$loose supply pins on no net"
+
+# Routing: no signal net left without wires, no router violation, and
+# wires that extraction can read
+if {$routed_stage} {
+  gate extraction [expr {$extraction_fault eq ""}] "parasitics $parasitics"
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  gate routed [expr {$unrouted == 0}] "$unrouted signal nets without wires"
+  set channel [open $::env(GATE_DRC)]
+  set violations [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  gate drc [expr {$violations == 0}] "$violations router violations"
+} else {
+  puts "  --       routed         not judged: the layout is not routed yet"
+}
+
+# Slack: setup at the slow corner, hold at the fast one
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+gate setup [expr {$setup >= 0}] [format "worst setup slack %.1f ps (%s)" $setup $parasitics]
+gate hold [expr {$hold >= 0}] [format "worst hold slack %.1f ps (%s)" $hold $parasitics]
+
+puts "check_flow: $misses missed"
+if {$misses} {
+  exit 1
+}
