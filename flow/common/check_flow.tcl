@@ -29,7 +29,9 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 set routed_stage [file exists $::env(GATE_DRC)]
-set spef_files [glob -nocomplain $stage*.spef]
+# Leave out this gate's own extraction of an earlier run, which may no
+# longer match the database
+set spef_files [lsearch -all -inline -not [glob -nocomplain $stage*.spef] *.gate.spef]
 set extraction_fault ""
 if {[llength $spef_files]} {
   foreach corner {slow fast} {

@@ -10,3 +10,9 @@ create_clock -name $clock_name -period $period [get_ports clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 source [file join [file dirname [info script]] hb_partition_interface.sdc]
+
+# Relax the test controls to a zero input delay. They are held by case
+# analysis in functional sign-off and timed at the 5 ns scan clock in shift
+# and capture, so the functional port budget on their large fan-out would
+# only take repair effort away from real functional paths.
+set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
