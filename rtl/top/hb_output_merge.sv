@@ -140,7 +140,9 @@ module hb_output_merge
   end
 
   always_ff @(posedge clk) begin
-    if (pp_load) begin
+    if (!rst_n) begin
+      pp_last <= 1'b0;
+    end else if (pp_load) begin
       pp_last <= pp_source_last;
     end
   end
@@ -186,7 +188,9 @@ module hb_output_merge
   end
 
   always_ff @(posedge clk) begin
-    if (ex_port_load) begin
+    if (!rst_n) begin
+      ex_last <= 1'b0;
+    end else if (ex_port_load) begin
       ex_last <= ex_stage_last;
     end
   end

@@ -1,9 +1,5 @@
 // Flip-flop cell for the project's own simulations
 
-`ifndef DFF_CLK_Q_PS
-`define DFF_CLK_Q_PS 0
-`endif
-
 module DFFHQNx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic D,
@@ -12,7 +8,11 @@ module DFFHQNx1_ASAP7_75t_R (
 
   // store on the rising edge and drive the complement
   always @(posedge CLK) begin
+`ifdef DFF_CLK_Q_PS
     QN <= #(`DFF_CLK_Q_PS * 1ps) ~D;
+`else
+    QN <= ~D;
+`endif
   end
 
 endmodule
