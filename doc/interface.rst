@@ -184,7 +184,8 @@ End of a pass
 -------------
 
 ``ex_pass_done`` is 1 for one cycle once beat 127 of a pass has been taken
-on both streams and the flags of all 1,024 atoms of that pass are known. In
+on both streams and the flags of all 1,024 atoms of that pass are known, no
+more than 8 cycles after the later of the two transfers of beat 127. In
 that cycle, and until the next pulse, ``ex_rebuild`` is the OR of the
 pass's 1,024 flags. Both come from registers and are 0 after reset. A pass
 cut short by a reset reports nothing.
@@ -228,8 +229,9 @@ you offer in the first cycle after ``rst_n`` rises is taken as soon as
 
 A reset clears the word counter, the output buffer and the pipeline, so the
 next data word is word 0 of a new pass. It clears the threshold to 0, so
-every atom is flagged until you write a threshold. It keeps the scale table,
-the attribute table and the stored positions, velocities and references.
+every atom that has moved from its reference is flagged until you write a
+threshold. It keeps the scale table, the attribute table and the stored
+positions, velocities and references.
 After a reset that cuts into traffic, the stored state of the atoms whose
 words were taken but whose beats had not been taken on both streams is
 undefined, and you must load those atoms again with LOAD_POS and LOAD_VEL.

@@ -299,8 +299,8 @@ module columbine_hb_tb;
       if (ex_rebuild !== rebuild_value) begin
         fail($sformatf("ex_rebuild changed to %b without ex_pass_done", ex_rebuild));
       end
-      if (due > 0 && cycle - due_cycle > 32) begin
-        fail("ex_pass_done missing 32 cycles after the last beat of a pass");
+      if (due > 0 && cycle - due_cycle > 8) begin
+        fail("ex_pass_done missing 8 cycles after the last beat of a pass");
       end
     end
     pass_done_before = ex_pass_done;
