@@ -27,11 +27,51 @@
     "sync": true
   },
   "bench": {
-    "top": null,
-    "files": [],
+    "top": "columbine_hb_tb",
+    "files": [
+      "rtl/mem/hb_ram_64x256.sv",
+      "rtl/clock/hb_delay_pair.sv",
+      "rtl/clock/hb_delay_section.sv",
+      "rtl/clock/hb_delay_unit.sv",
+      "rtl/clock/hb_clock_mux.sv",
+      "rtl/clock/hb_synchronizer.sv",
+      "rtl/clock/hb_hold_register.sv",
+      "rtl/clock/hb_stagger_loop.sv",
+      "rtl/clock/hb_clock_hub.sv",
+      "rtl/top/hb_reset_dist.sv",
+      "rtl/top/hb_advance.sv",
+      "rtl/top/hb_input_stage.sv",
+      "rtl/top/hb_slot_reg.sv",
+      "rtl/top/hb_attr_table.sv",
+      "rtl/top/hb_scale_table.sv",
+      "rtl/top/hb_force_dist.sv",
+      "rtl/top/hb_attr_delay.sv",
+      "rtl/top/hb_output_merge.sv",
+      "rtl/top/hb_pass_status.sv",
+      "rtl/top/columbine_hb.sv",
+      "model/hb_model_pkg.sv",
+      "tb/hb_stimulus_pkg.sv",
+      "tb/columbine_hb_tb.sv"
+    ],
     "inc": [],
+    "data": [],
+    "seconds": 3,
+    "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
-    "plusargs": []
+    "plusargs": [
+      "+test=integrate",
+      "+test=rebuild",
+      "+test=config",
+      "+test=backpressure",
+      "+test=backpressure +seed=2",
+      "+test=reset",
+      "+test=reset +seed=2",
+      "+test=workload",
+      "+test=testmode",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,
