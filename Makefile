@@ -17,7 +17,7 @@ include flow/partition/partition.mk
 .PHONY: help tools-check test test-signoff test-flow test-early test-check test-cases clean
 
 # Simulation tests of tools/sim*.mk
-SIM_TESTS ?= bench-own test-partition test-stagger
+SIM_TESTS ?= bench bench-own test-partition test-stagger
 
 help:
 	@echo "make synth-partition      synthesis of hb_partition into build/synth/"
@@ -64,7 +64,7 @@ test-cases:
 	  || { echo "test-cases: $$miss was not found missed"; exit 1; }; done
 	@echo "test-cases: the check failed the bad layout on its six targets, as it must"
 
-test: test-signoff $(SIM_TESTS) test-flow test-early test-check
+test: test-signoff $(SIM_TESTS) test-flow test-early test-check check-levels test-scan-partition test-scan-partition-broken
 
 clean:
 	rm -rf build/synth build/hb_partition build/signoff/hb_partition*
