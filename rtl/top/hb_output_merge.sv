@@ -32,8 +32,6 @@ module hb_output_merge
 );
 
   localparam int DEPTH = 4;
-  localparam int CHUNK = 64;
-  localparam int CHUNKS = 1024 / CHUNK;
 
   logic [1023:0] record_next;
   logic [1023:0] record;
@@ -147,14 +145,13 @@ module hb_output_merge
     end
   end
 
-  for (genvar c = 0; c < CHUNKS; c++) begin : g_pp
-    hb_pipe_reg #(.WIDTH(CHUNK)) u_pp_data (
-      .clk    (clk),
-      .scan_en(scan_en),
-      .load   (pp_load),
-      .d      (pp_source[CHUNK*c +: CHUNK]),
-      .q      (pp_data[CHUNK*c +: CHUNK])
-    );
+  // The port data loads through an enable, not a clock gate. A gate's
+  // enable is due a subtree's insertion delay before the flops' edge, which
+  // the 418 ps left to pp_ready cannot give.
+  always_ff @(posedge clk) begin
+    if (pp_load) begin
+      pp_data <= pp_source;
+    end
   end
 
   assign pp_valid = pp_valid_q & port_live;
@@ -195,22 +192,17 @@ module hb_output_merge
     end
   end
 
-  for (genvar c = 0; c < CHUNKS; c++) begin : g_ex
-    hb_pipe_reg #(.WIDTH(CHUNK)) u_ex_stage (
-      .clk    (clk),
-      .scan_en(scan_en),
-      .load   (ex_stage_load),
-      .d      (ex_source[CHUNK*c +: CHUNK]),
-      .q      (ex_stage_data[CHUNK*c +: CHUNK])
-    );
+  // export stage and port load through enables, for the same reason
+  always_ff @(posedge clk) begin
+    if (ex_stage_load) begin
+      ex_stage_data <= ex_source;
+    end
+  end
 
-    hb_pipe_reg #(.WIDTH(CHUNK)) u_ex_data (
-      .clk    (clk),
-      .scan_en(scan_en),
-      .load   (ex_port_load),
-      .d      (ex_stage_data[CHUNK*c +: CHUNK]),
-      .q      (ex_data[CHUNK*c +: CHUNK])
-    );
+  always_ff @(posedge clk) begin
+    if (ex_port_load) begin
+      ex_data <= ex_stage_data;
+    end
   end
 
   assign ex_valid = ex_valid_q & port_live;
