@@ -1,0 +1,151 @@
+# Columbine-HB interface constraints
+
+# Expects mode (func, shift, capture or flow) and the clocks from the mode
+# file that sources this one. Times are in ps and loads in fF.
+
+# Read the port budget helper unless the timer has it already
+if {[info commands at_mean_arrival] eq ""} {
+  source $::env(SIGNOFF_SDC_HELPER)
+}
+
+# Clock margins
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation on cells and nets
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The attribute memories have a typical view only, so their own delays get 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port groups
+set force_inputs [get_ports {in_valid in_tag[*] in_data[*]}]
+set force_outputs [get_ports in_ready]
+set pair_inputs [get_ports pp_ready]
+set pair_outputs [get_ports {pp_valid pp_last pp_data[*]}]
+set export_inputs [get_ports ex_ready]
+set export_outputs [get_ports {ex_valid ex_last ex_data[*] ex_pass_done ex_rebuild}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+if {$mode in {func flow}} {
+  set outside [at_mean_arrival clk]
+  set scan_budget [expr {0.2 * 740.7}]
+
+  # Force and configuration bus from the far accumulators
+  set_input_delay {*}$outside -max 400 $force_inputs
+  set_input_delay {*}$outside -min 0 $force_inputs
+  set_output_delay {*}$outside -max 400 $force_outputs
+  set_output_delay {*}$outside -min 0 $force_outputs
+
+  # Pair-pipeline stream
+  set_input_delay {*}$outside -max 300 $pair_inputs
+  set_input_delay {*}$outside -min 0 $pair_inputs
+  set_output_delay {*}$outside -max 300 $pair_outputs
+  set_output_delay {*}$outside -min 0 $pair_outputs
+
+  # Neighbor-export stream and pass status
+  set_input_delay {*}$outside -max 370 $export_inputs
+  set_input_delay {*}$outside -min 0 $export_inputs
+  set_output_delay {*}$outside -max 370 $export_outputs
+  set_output_delay {*}$outside -min 0 $export_outputs
+
+  # Scan chains, idle but timed in functional mode
+  set_input_delay {*}$outside -max $scan_budget $scan_inputs
+  set_input_delay {*}$outside -min 0 $scan_inputs
+  set_output_delay {*}$outside -max $scan_budget $scan_outputs
+  set_output_delay {*}$outside -min 0 $scan_outputs
+
+  # Bound the reset on its way into the synchronizer, which is its only load
+  # while test_mode is low. It is asynchronous to clk.
+  set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_pins u_hub.u_reset_sync.stage1*/D]
+  # Check no hold on the asynchronous reset input
+  set_false_path -hold -from [get_ports rst_n] -to [get_pins u_hub.u_reset_sync.stage1*/D]
+}
+
+if {$mode eq "flow"} {
+  set outside [at_mean_arrival scan_clk]
+  set test_budget [expr {0.2 * 5000}]
+
+  # Test controls, timed against the test clock
+  set test_inputs [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -max $test_budget $test_inputs
+  set_input_delay {*}$outside -min 0 $test_inputs
+
+  # test_mode and scan_en change only while both clocks are held low, so
+  # their paths into the hub's clock multiplexers carry no edge to time.
+  set hub_selects [get_pins {u_hub.u_clock_*.u_sel_inv/A u_hub.u_clock_*.u_path1/B \
+    u_hub.u_bypass_*.u_sel_inv/A u_hub.u_bypass_*.u_path1/B}]
+  # Flow: no clock gating check on the hub's multiplexer selects
+  set_false_path -from $test_inputs -to $hub_selects
+}
+
+if {$mode in {shift capture}} {
+  set outside [at_mean_arrival scan_clk]
+  set test_budget [expr {0.2 * 5000}]
+
+  # Every port that switches in test is held to a fifth of the test clock's period
+  set test_inputs [get_ports {in_valid in_tag[*] in_data[*] pp_ready ex_ready rst_n}]
+  if {$mode eq "capture"} {
+    set test_inputs [concat $test_inputs [get_ports scan_en]]
+  }
+  set test_outputs [get_ports {in_ready pp_valid pp_last pp_data[*] ex_valid ex_last ex_data[*] \
+    ex_pass_done ex_rebuild}]
+  set_input_delay {*}$outside -max $test_budget $test_inputs
+  set_input_delay {*}$outside -min 0 $test_inputs
+  set_output_delay {*}$outside -max $test_budget $test_outputs
+  set_output_delay {*}$outside -min 0 $test_outputs
+
+  # Scan chains of top A on bits 15:0 and of top B on bits 31:16, each
+  # against its own group's clock in shift
+  foreach {group low high} {top_a 0 15 top_b 16 31} {
+    set group_outside [expr {$mode eq "shift" ? [at_mean_arrival scan_$group] : $outside}]
+    set chain_inputs {}
+    set chain_outputs {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+      lappend chain_inputs [get_ports "scan_in\[$bit\]"]
+      lappend chain_outputs [get_ports "scan_out\[$bit\]"]
+    }
+    set_input_delay {*}$group_outside -max $test_budget $chain_inputs
+    set_input_delay {*}$group_outside -min 0 $chain_inputs
+    set_output_delay {*}$group_outside -max $test_budget $chain_outputs
+    set_output_delay {*}$group_outside -min 0 $chain_outputs
+  }
+}
+
+# The locked loop holds the tap at which the six delay units add up to one
+# test clock period, and that tap differs by corner. Shift and capture come
+# after the calibration window, so each corner is timed with its own lock
+# point, found from the layout's delays. While test_mode is low the loop is in
+# reset and holds its start tap.
+set role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
+if {$mode eq "func"} {
+  lassign {20 0} coarse fine
+} else {
+  lassign [dict get {slow {8 0} typical {28 0} fast {52 0}} $role] coarse fine
+}
+for {set bit 0} {$bit < 6} {incr bit} {
+  # Stagger loop: coarse tap bit as the loop holds it in this mode and corner
+  set_case_analysis [expr {($coarse >> $bit) & 1}] [get_pins u_hub.u_loop.u_hold.u_coarse$bit/QN]
+}
+for {set bit 0} {$bit < 3} {incr bit} {
+  # Stagger loop: fine tap bit as the loop holds it in this mode and corner
+  set_case_analysis [expr {($fine >> $bit) & 1}] [get_pins u_hub.u_loop.u_hold.u_fine$bit/QN]
+}
+
+# Bound the phase detector's sample of the delay line's end. The sample is
+# the test clock itself, delayed by about one period, and asynchronous to the
+# sampling edge by design, so it is bounded to a period and a half rather
+# than timed against the edge.
+set line_end [get_pins u_hub.u_unit6.u_fine.u_join/Y]
+set detector [get_pins {u_hub.u_loop.phase_sample*/D}]
+set_max_delay 7500 -ignore_clock_latency -through $line_end -to $detector
+# Check no hold on the detector's asynchronous sample
+set_false_path -hold -through $line_end -to $detector

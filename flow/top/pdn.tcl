@@ -1,0 +1,44 @@
+# Top power grid
+
+# Connect every supply pin
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Give the supply layers the resistance that the kit leaves out and the IR
+# analysis needs (0.4 ohm a square, as M7). It is kept in the database.
+set_layer_rc -layer M8 -resistance 1.0E-02 -capacitance 1.47E-01
+set_layer_rc -layer M9 -resistance 1.0E-02 -capacitance 1.47E-01
+
+# Rails of the band's rows
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Mesh over the whole die. The bumps feed M9 on a 50 um checkerboard, and the
+# mesh is sized for 3.6 W/mm2 within the top's share of the drop, far denser
+# than the kit's reference grid. M8 and M9 keep 1.1 um between straps, above
+# the 1.0 um that wide metal needs on long runs.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 5.4 -offset 2.0
+
+# Stack the rails straight up to M7, since M3 to M6 carry the band's buses
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# Space the M8 to M9 cuts wider than the rule's minimum, or the stream's wires
+# differ from the database
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the partitions' M6 straps from above. The cut pitch keeps V6 spacing.
+define_pdn_grid -macro -cells hb_partition -name partitions -voltage_domains CORE \
+  -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Join the memories' M4 straps
+define_pdn_grid -macro -cells fakeram7_64x256 -name memories -voltage_domains CORE \
+  -halo {1 1 1 1}
+add_pdn_connect -grid memories -layers {M4 M7}

@@ -1,0 +1,154 @@
+# Top build, from RTL to routed layout
+
+TOP := columbine_hb
+TOP_CONFIG := flow/top/config.mk
+TOP_BUILD := build/$(TOP)
+TOP_SYNTH := $(TOP_BUILD)/synth
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_WORK := $(TOP_BUILD)/flow
+TOP_RESULTS := $(TOP_WORK)/results/asap7/$(TOP)/base
+
+# RTL of the top alone; the partition is synthesized as its own level
+TOP_ALL_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+TOP_RTL := $(filter-out $(filter-out rtl/hb_pkg.sv rtl/common/%,$(PARTITION_RTL)),$(TOP_ALL_RTL))
+TOP_SDC := flow/constraints/$(TOP)_flow.sdc
+TOP_SDC_FILES := $(TOP_SDC) flow/constraints/$(TOP)_interface.sdc \
+  flow/constraints/$(TOP)_func.sdc flow/constraints/$(TOP)_shift.sdc flow/constraints/$(TOP)_capture.sdc
+
+# Partition views from its own flow
+TOP_PARTITION_VIEWS ?= $(PARTITION_ABSTRACT)
+TOP_PARTITION_SLOW := $(TOP_PARTITION_VIEWS)/$(PARTITION)_slow.lib
+TOP_PARTITION_NETLIST ?= build/$(PARTITION)/final/$(PARTITION).v
+
+# Flavours and macros, as the layout configuration names them
+TOP_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(TOP_CONFIG))
+TOP_MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
+TOP_SLOW_LIBS = $(call asap7_ss_libs,$(TOP_VT)) $(TOP_MACRO_LIBS) $(TOP_PARTITION_SLOW)
+TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(TOP_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TOP_PARTITION_VIEWS)/$(PARTITION).lef
+
+top_flow = $(call orfs,$(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) \
+  PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS)) TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
+  TOP_PARTITION_NETLIST=$(abspath $(TOP_PARTITION_NETLIST))
+
+TOP_FLOOR_HOOKS := $(TOP_CONFIG) flow/top/outline.tcl flow/top/floorplan.tcl flow/top/pdn.tcl \
+  flow/top/pins.tcl flow/common/scan_swap.tcl
+TOP_PLACE_HOOKS := $(TOP_CONFIG) flow/top/stitch.tcl flow/top/repair.tcl flow/common/scan_stitch.tcl $(TOP_PARTITION_NETLIST)
+TOP_CTS_HOOKS := $(TOP_CONFIG) flow/top/cts.tcl
+
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top check-top early-top \
+  early-top-synth image-top signoff-top-design
+
+# Synthesis, with the partitions and memories as their Liberty cells
+$(eval $(call content_stamp,$(TOP_STAMPS)/synth.sum,$(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC_FILES) $(TOP_PARTITION_SLOW),$(TOP_VT) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_DEFINES)))
+
+$(TOP_SYNTH)/$(TOP).v: $(TOP_STAMPS)/synth.sum
+	@echo "synthesis: $(TOP)"
+	@mkdir -p $(@D)
+	SYNTH_CELL_LIBS="$(call asap7_ss_libs,$(TOP_VT))" \
+	SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS) $(TOP_PARTITION_SLOW)" \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_BLACKBOXES="$(PARTITION)" \
+	  $(call synthesize,$(TOP),$(@D),$(TOP_RTL)) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h . $(@D)/counts.txt
+
+synth-top: $(TOP_SYNTH)/$(TOP).v
+
+# Floorplan: outline, partitions, memories, scan flops, taps, grid and pins
+$(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sum,$(TOP_SYNTH)/$(TOP).v $(TOP_SDC_FILES) $(TOP_FLOOR_HOOKS) $(TOP_PARTITION_VIEWS)/$(PARTITION).lef))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sum
+	@echo "floorplan: $(TOP)"
+	@mkdir -p $(@D)
+	cp $(TOP_SYNTH)/$(TOP).v $(@D)/1_2_yosys.v
+	echo "source $(abspath $(TOP_SDC))" > $(@D)/1_2_yosys.sdc
+	$(top_flow) do-1_synth do-floorplan
+
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+
+# Placement, with the chains stitched after a first global placement
+$(eval $(call content_stamp,$(TOP_STAMPS)/place.sum,$(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_HOOKS)))
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sum
+	@echo "placement: $(TOP)"
+	$(top_flow) do-place
+	$(call odb_to_def,$@,$(TOP_BUILD)/place/$(TOP).def)
+	$(call stage_report,$@,$(TOP_BUILD)/place,placement,$(TOP_SLOW_LIBS))
+
+place-top: $(TOP_RESULTS)/3_place.odb
+
+# Clock tree, balanced to the partitions' insertion delay, and repair
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sum,$(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) $(TOP_SDC_FILES)))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sum
+	@echo "clock tree: $(TOP)"
+	$(top_flow) do-cts
+	$(call stage_report,$@,$(TOP_BUILD)/cts,clock tree,$(TOP_SLOW_LIBS))
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+# Global route
+$(eval $(call content_stamp,$(TOP_STAMPS)/grt.sum,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG)))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sum
+	@echo "global route: $(TOP)"
+	$(top_flow) do-5_1_grt
+	$(call stage_report,$@,$(TOP_BUILD)/grt,global route,$(TOP_SLOW_LIBS))
+
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+# Detailed route and fill
+$(eval $(call content_stamp,$(TOP_STAMPS)/route.sum,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG)))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sum
+	@echo "detailed route: $(TOP)"
+	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call odb_to_def,$@,$(TOP_BUILD)/route/$(TOP).def)
+	$(call stage_report,$@,$(TOP_BUILD)/route,detailed route,$(TOP_SLOW_LIBS))
+
+route-top: $(TOP_RESULTS)/5_route.odb
+
+# Floorplan and scan targets on the placed and the routed layout, and the
+# bumps of the sign-off configuration against the layout's M9 straps
+top_check = CHECK_PARTITION_NETLIST=$(abspath $(TOP_PARTITION_NETLIST)) $(call check_targets,$(1),flow/top/targets.tcl,$(2))
+
+check-top: $(TOP_RESULTS)/3_place.odb
+	$(call top_check,$(TOP_RESULTS)/3_place.odb,placed)
+	@if [ -f $(TOP_RESULTS)/5_route.odb ]; then \
+	  $(call top_check,$(TOP_RESULTS)/5_route.odb,routed); \
+	else echo "check-top: no routed layout yet, so only the placed one was checked"; fi
+	BUMPS_ODB=$(abspath $(TOP_RESULTS)/2_floorplan.odb) BUMPS_OUT=$(abspath $(TOP_BUILD)/bumps.toml) \
+	  $(pnr_script) flow/top/bumps.tcl
+	@python3 -c 'import sys, tomllib; built = tomllib.loads(open(sys.argv[1]).read()); \
+	  held = tomllib.load(open(sys.argv[2], "rb"))["power"]["sources"]; \
+	  sys.exit(0 if built["sources"] == held else "check-top: the bumps in " + sys.argv[2] + " differ from the layout; see " + sys.argv[1])' \
+	  $(TOP_BUILD)/bumps.toml signoff/$(TOP).toml
+	@echo "check-top: the sign-off bumps match the layout's M9 straps"
+
+# Sign-off of the constraints and taps, on the placed layout or the netlist
+early-top: $(TOP_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/place/$(TOP).def \
+	  --out build/signoff/$(TOP).early -j $(THREADS)
+
+early-top-synth: $(TOP_SYNTH)/$(TOP).v
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_SYNTH)/$(TOP).v \
+	  --out build/signoff/$(TOP).early-synth -j $(THREADS)
+
+# Sign-off of the lock and the design description
+signoff-top-design:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design --out build/signoff/$(TOP).design -j $(THREADS)
+
+# Pictures of the placed and the routed layout, without the supply mesh
+top_image = IMAGE_DEF=$(abspath $(1)) IMAGE_OUT=$(abspath $(2)) IMAGE_LEFS="$(abspath $(TOP_LEFS))" \
+  $(view_script) flow/top/picture.tcl
+
+image-top: $(TOP_RESULTS)/3_place.odb
+	$(call top_image,$(TOP_BUILD)/place/$(TOP).def,$(TOP_BUILD)/place/$(TOP))
+	@if [ -f $(TOP_BUILD)/route/$(TOP).def ]; then \
+	  $(call top_image,$(TOP_BUILD)/route/$(TOP).def,$(TOP_BUILD)/route/$(TOP)); fi
+
+TOP_SIGNOFF_TESTS := signoff-top-design
+TOP_FLOW_TESTS := route-top
+TOP_EARLY_TESTS := early-top
+TOP_CHECK_TESTS := check-top
