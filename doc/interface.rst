@@ -220,12 +220,13 @@ edges), the distribution register at the top and the partition port register
 at which the internal reset is seen.
 
 While the logic behind a port is in reset, that port takes and offers
-nothing. ``in_ready``, ``pp_valid``, ``ex_valid`` and ``ex_pass_done`` are 0
-from the third edge after ``rst_n`` falls until the internal reset ends. A
-word taken in the first two cycles after ``rst_n`` falls is dropped.
-``in_ready`` rises no later than 6 cycles after ``rst_n`` rises. A word that
-you offer in the first cycle after ``rst_n`` rises is taken as soon as
-``in_ready`` is 1, exactly like any later word.
+nothing. Count the rising edges of ``clk`` at which ``rst_n`` is seen low.
+``in_ready``, ``pp_valid``, ``ex_valid`` and ``ex_pass_done`` are 0 after
+the third such edge and stay 0 while ``rst_n`` is low. A word taken on the
+first three such edges is dropped. Then count the edges at which ``rst_n``
+is seen high again: ``in_ready`` is 1 after the fifth such edge, so the first
+word can be taken on the sixth. A word that you offer in the first cycle
+after ``rst_n`` rises waits until then, like any other word.
 
 A reset clears the word counter, the output buffer and the pipeline, so the
 next data word is word 0 of a new pass. It clears the threshold to 0, so
@@ -253,6 +254,11 @@ func       0          0        every group on ``clk``
 shift      1          1        each group on its own staggered ``scan_clk``
 capture    1          0        every group on ``scan_clk``, aligned
 =========  =========  =======  ===============================================
+
+While ``test_mode`` or ``scan_en`` is 1, no memory is read or written, so
+the stored positions, velocities, references and attribute rows come out of
+a test session unchanged. The flops do not: after a test session you must
+reset the block and write the scale table and the threshold again.
 
 ``scan_clk`` runs at 5 ns with a duty cycle of 50%. In shift the flops are
 clocked in six groups whose edges fall in six slots T/6 apart, to spread

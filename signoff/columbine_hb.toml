@@ -845,3 +845,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan, and 32 chains through the partitions' segments are stitched after the first placement"
+
+# Clock hub parts whose function is the timing of clock edges. The bench
+# runs them without delays, where every slot equals scan_clk, so a mutant
+# inside them cannot show at a port. The stagger simulation, with delay
+# models of the slow and fast corners, checks their slots, duty cycle, tap
+# steps, lock and clock selection in every mode.
+[[mutants.keep]]
+module = "hb_delay_pair"
+reason = "its delay is its function; checked by the stagger simulation with corner delays"
+
+[[mutants.keep]]
+module = "hb_delay_section"
+reason = "its delay is its function; checked by the stagger simulation with corner delays"
+
+[[mutants.keep]]
+module = "hb_delay_unit"
+reason = "its delay is its function; checked by the stagger simulation with corner delays"
+
+[[mutants.keep]]
+module = "hb_clock_mux"
+reason = "selects between clocks that coincide in a zero-delay bench; each group's clock in every mode is checked by the stagger simulation"
+
+[[mutants.keep]]
+module = "hb_stagger_loop"
+reason = "only moves the tap of the delay line, which no zero-delay run can see; lock, window and hold of the tap are checked by the stagger simulation"
+
+[[mutants.keep]]
+module = "hb_hold_register"
+reason = "holds the delay line's tap, which no zero-delay run can see; checked by the stagger simulation"
