@@ -49,9 +49,15 @@ module hb_output_merge
 
   logic          ex_pending;
   logic          ex_avail;
-  logic          ex_stage_free;
+  logic          ex_skid_room;
+  logic          ex_stage_move;
   logic          ex_stage_load;
+  logic          ex_port_free;
   logic          ex_port_load;
+  logic          ex_spare_load;
+  logic          ex_spare_valid;
+  logic          ex_spare_last;
+  logic [1023:0] ex_spare_data;
   logic [1023:0] ex_source;
   logic          ex_source_last;
   logic          ex_stage_valid;
@@ -156,24 +162,31 @@ module hb_output_merge
 
   assign pp_valid = pp_valid_q & port_live;
 
-  // export stage, then the port register at the east edge
+  // Export stage in mid-band, then a two-entry skid at the east edge: the
+  // port register and a spare. The stage moves on the skid's registered
+  // room alone, so ex_ready only reaches the registers beside its pin.
   assign ex_pending = ex_read_ptr != write_ptr;
   assign ex_avail = ex_pending | write_now;
   assign ex_source = ex_pending ? entry[ex_read_ptr[1:0]] : record;
   assign ex_source_last = ex_pending ? entry_last[ex_read_ptr[1:0]] : record_last;
 
-  assign ex_port_load = ex_stage_valid & (ex_ready | ~ex_valid_q);
-  assign ex_stage_free = ~ex_stage_valid | ex_ready | ~ex_valid_q;
-  assign ex_stage_load = ex_avail & ex_stage_free;
+  assign ex_skid_room = ~ex_spare_valid;
+  assign ex_stage_move = ex_stage_valid & ex_skid_room;
+  assign ex_stage_load = ex_avail & (~ex_stage_valid | ex_skid_room);
+  assign ex_port_free = ex_ready | ~ex_valid_q;
+  assign ex_port_load = ex_port_free & (ex_spare_valid | ex_stage_move);
+  assign ex_spare_load = ex_stage_move & ~ex_port_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ex_stage_valid <= 1'b0;
+      ex_spare_valid <= 1'b0;
       ex_valid_q <= 1'b0;
       ex_read_ptr <= 3'd0;
     end else begin
-      ex_stage_valid <= ex_stage_load | (ex_stage_valid & ~ex_stage_free);
-      ex_valid_q <= ex_stage_valid | (ex_valid_q & ~ex_ready);
+      ex_stage_valid <= ex_stage_load | (ex_stage_valid & ~ex_stage_move);
+      ex_spare_valid <= ex_spare_load | (ex_spare_valid & ~ex_port_free);
+      ex_valid_q <= ex_port_load | (ex_valid_q & ~ex_ready);
       ex_read_ptr <= ex_read_ptr + {2'd0, ex_stage_load};
     end
   end
@@ -185,14 +198,20 @@ module hb_output_merge
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ex_last <= 1'b0;
-    end else if (ex_port_load) begin
-      ex_last <= ex_stage_last;
+    if (ex_spare_load) begin
+      ex_spare_last <= ex_stage_last;
     end
   end
 
-  // export stage and port load through enables, for the same reason
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ex_last <= 1'b0;
+    end else if (ex_port_load) begin
+      ex_last <= ex_spare_valid ? ex_spare_last : ex_stage_last;
+    end
+  end
+
+  // stage and skid data load through enables, for the same reason
   always_ff @(posedge clk) begin
     if (ex_stage_load) begin
       ex_stage_data <= ex_source;
@@ -200,8 +219,14 @@ module hb_output_merge
   end
 
   always_ff @(posedge clk) begin
+    if (ex_spare_load) begin
+      ex_spare_data <= ex_stage_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (ex_port_load) begin
-      ex_data <= ex_stage_data;
+      ex_data <= ex_spare_valid ? ex_spare_data : ex_stage_data;
     end
   end
 
