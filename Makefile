@@ -64,7 +64,7 @@ test-cases:
 	  || { echo "test-cases: $$miss was not found missed"; exit 1; }; done
 	@echo "test-cases: the check failed the bad layout on its six targets, as it must"
 
-test: test-signoff $(SIM_TESTS) test-flow test-early test-check check-levels test-scan-partition test-scan-partition-broken
+test: test-signoff $(SIM_TESTS) test-flow test-early test-check check-levels test-scan-partition test-scan-partition-broken test-equiv
 
 clean:
 	rm -rf build/synth build/hb_partition build/signoff/hb_partition*
