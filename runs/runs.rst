@@ -15,6 +15,7 @@ Run         Level         Stage reached       WNS ps    TNS ps    Hold ps  Overf
 p1          hb_partition  final (GDS)         +8.4      0         +10.9    2         0      6,894        65.6%
 p2          hb_partition  final (GDS)         -46.7     -21,639   +16.1    1         0      6,955        66.0%
 p3          hb_partition  final (GDS)         +13.9     0         +13.4    1         0      6,874        65.4%
+p4          hb_partition  final (GDS)         +8.5      0         +24.5    n/a       0      6,879        65.5%
 t1          columbine_hb  placement           +15.9     0         +26.8    n/a       n/a    9,970        94.4%
 ==========  ============  ==================  ========  ========  =======  ========  =====  ===========  =====
 
@@ -65,3 +66,48 @@ extraction of an earlier run (warnings "there is no net ..." and a setup
 slack of -2,192 ps). It now always extracts afresh, and reads +13.9 ps setup
 and +13.4 ps hold at the fast corner. Sign-off's own timing, clocks, IR and
 decks were not run on p3.
+
+p3 sign-off, and the partition's power grid (p4 and p5)
+--------------------------------------------------------
+
+A whole sign-off run on p3 (`signoff run signoff/hb_partition.toml`, 39
+minutes at four threads) passed 26 checks, among them slack in all three
+modes at both corners (setup +20.4 ps, hold +12.8 ps), clocks, electrical,
+gatesim, equivalence, rtl, crossings, coverage, mutants, drc and lvs. It
+failed ir, and record, which needs a recorded run. The workload's power was
+121.5 mW.
+
+::
+
+  FAIL  ir           0 of 2 items passed, 1876 s
+          fail drop/VDD: 1.3571 % (at most 0.5), 9.5 mV at u_pos_z.u_macro (105.232, 18.048)
+          fail drop/VSS: 1.4161 % (at most 0.5), 9.91 mV at u_pos_z.u_macro (105.232, 17.664)
+
+The worst drop sat on the register files, whose M4 supply pins (96 nm wide,
+every 0.77 um across the macro) met the core's M5 straps only once or twice.
+Run p4 gave the memories a grid of their own with M5 straps every 1.08 um
+and doubled the core's M5 straps. Sign-off's ir on p4 (`--only power,ir`,
+15 minutes) then passed VDD and failed VSS:
+
+::
+
+  FAIL  ir           1 of 2 items passed, 867 s
+          fail drop/VSS: 0.73614 % (at most 0.5), 5.15 mV at clkbuf_leaf_5__06826_ (75.708, 36.72)
+
+The worst point now lay in the first row above a register file's top edge
+and its 2 um grid halo, where the core's M5 straps stopped, so the row was
+fed along its 18 nm rails. The variants below were solved on p4's placement
+with the grid rebuilt and sign-off's own drop script, in about a minute
+each. Sources are the partition's M6 supply pins, as sign-off feeds them.
+
+==================================================  =========  =========
+Grid                                                 VSS drop   VDD drop
+==================================================  =========  =========
+p4 as routed (memory grid halo 2 um)                 0.74%      below 0.5%
+memory grid without halo                             0.50%      not run
+M6 straps every 2.7 um                               0.72%      not run
+no halo, M6 every 2.7 um                             0.46%      0.46%
+no halo, M6 every 2.7 um, M5 straps 0.216 um wide    0.37%      0.35%
+==================================================  =========  =========
+
+The last grid is the one in the flow from run p5 on.

@@ -8,16 +8,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid up to M6, whose straps are the partition's supply pins.
-# The top crosses them with its M7 straps, so they run the full width.
+# The top crosses them with its M7 straps, so they run the full width. The
+# straps on M5 and M6 are twice as dense as a plain block's, because the
+# partition's share of the static drop is only 0.5%.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the memories' M4 supply pins to the M5 straps above them
-define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
+# Join the memories' M4 supply pins to dense M5 straps above them. Each
+# memory draws 2.5 to 4 mW through pins only 96 nm wide, and with the core's
+# straps alone the drop at a register file read 1.4% against the 0.5% budget.
+# The grid keeps no halo, so the core's straps run up to each memory and the
+# rows just above it are fed as well as any other.
+define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {0.0 0.0 0.0 0.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
