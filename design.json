@@ -74,7 +74,7 @@
       "+test=testmode",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=mixed +seed=3"
+      "+test=flags"
     ]
   },
   "spec": "doc/interface.rst",

@@ -222,8 +222,13 @@ at which the internal reset is seen.
 While the logic behind a port is in reset, that port takes and offers
 nothing. Count the rising edges of ``clk`` at which ``rst_n`` is seen low.
 ``in_ready``, ``pp_valid``, ``ex_valid`` and ``ex_pass_done`` are 0 after
-the third such edge and stay 0 while ``rst_n`` is low. A word taken on the
-first three such edges is dropped. Then count the edges at which ``rst_n``
+the third such edge and stay 0 while ``rst_n`` is low. The input stage only
+sees the reset once it has passed the synchronizer, so a word taken on the
+first three such edges can still act: a CONFIG word among them may or may
+not be written, and a data word among them may or may not update its atoms.
+Neither produces a beat. Write such configuration again after the reset.
+The same holds for a CONFIG word taken up to 8 cycles before ``rst_n``
+falls. Then count the edges at which ``rst_n``
 is seen high again: ``in_ready`` is 1 after the fifth such edge, so the first
 word can be taken on the sixth. A word that you offer in the first cycle
 after ``rst_n`` rises waits until then, like any other word.

@@ -135,6 +135,40 @@ package hb_model_pkg;
       return (distance_squared(position[a], reference[a]) > threshold) ? 1 : 0;
     endfunction
 
+    // Squared displacement that atom i of the next data word will be
+    // checked with, for a FORCE, REBUILD or LOAD_VEL word
+    function bit [63:0] sum_after(bit [2:0] tag, bit [767:0] data, int i);
+      int        a;
+      bit [31:0] moved [3];
+      if (tag == 3'd1 || tag == 3'd2) begin
+        return '0;
+      end
+      a = 8 * word_count + i;
+      for (int axis = 0; axis < 3; axis++) begin
+        bit [31:0] new_velocity;
+        moved[axis] = position[a][axis];
+        if (tag == 3'd0) begin
+          integrate(data[96 * i + 32 * axis +: 32], scale[attribute[a][23:18]], velocity[a][axis],
+                    position[a][axis], new_velocity, moved[axis]);
+        end
+      end
+      return distance_squared(moved, reference[a]);
+    endfunction
+
+    // Largest squared displacement among the eight atoms of the next data word
+    function bit [63:0] word_sum_after(bit [2:0] tag, bit [767:0] data);
+      bit [63:0] largest;
+      largest = '0;
+      for (int i = 0; i < 8; i++) begin
+        bit [63:0] total;
+        total = sum_after(tag, data, i);
+        if (total > largest) begin
+          largest = total;
+        end
+      end
+      return largest;
+    endfunction
+
     // Apply a word taken on the force bus
     function void take(bit [2:0] tag, bit [767:0] data, longint stamp);
       case (tag)
@@ -317,6 +351,16 @@ package hb_model_pkg;
       pass_flag_unknown = 0;
       threshold = '0;
       threshold_known = 1;
+    endfunction
+
+    // A test session scrambles every flop but keeps the memories, so the
+    // scale table and the threshold are lost and the next reset clears the rest
+    function void test_session();
+      for (int t = 0; t < TYPES; t++) begin
+        scale_known[t] = 0;
+      end
+      threshold_known = 0;
+      journal.delete();
     endfunction
 
     // Every stored value is defined

@@ -850,15 +850,9 @@ reason = "the flops are swapped for scan flops after the floorplan, and 32 chain
 # runs them without delays, where every slot equals scan_clk, so a mutant
 # inside them cannot show at a port. The stagger simulation, with delay
 # models of the slow and fast corners, checks their slots, duty cycle, tap
-# steps, lock and clock selection in every mode.
-[[mutants.keep]]
-module = "hb_delay_pair"
-reason = "its delay is its function; checked by the stagger simulation with corner delays"
-
-[[mutants.keep]]
-module = "hb_delay_section"
-reason = "its delay is its function; checked by the stagger simulation with corner delays"
-
+# steps, lock and clock selection in every mode. Keeping a module keeps the
+# modules inside it, so the delay pairs and sections and the tap register
+# need no entries of their own.
 [[mutants.keep]]
 module = "hb_delay_unit"
 reason = "its delay is its function; checked by the stagger simulation with corner delays"
@@ -871,6 +865,16 @@ reason = "selects between clocks that coincide in a zero-delay bench; each group
 module = "hb_stagger_loop"
 reason = "only moves the tap of the delay line, which no zero-delay run can see; lock, window and hold of the tap are checked by the stagger simulation"
 
-[[mutants.keep]]
-module = "hb_hold_register"
-reason = "holds the delay line's tap, which no zero-delay run can see; checked by the stagger simulation"
+# The bench runs without delays, where the end of the stagger delay line is
+# scan_clk itself, so the loop's phase sample is the same at every edge
+[[coverage.exclude]]
+module = "hb_stagger_loop"
+text = [
+  "end else if (step && reverse) begin",
+  "end else if (tap_fine == 3'd5) begin",
+  "end else if (step && !early && !at_bottom) begin",
+  "if (coarse_mode && !reverse) begin",
+  "end else if (tap_fine == 3'd0) begin",
+  "unit_extra = 6'b",
+]
+reason = "with no delays the phase detector always reads a short line, so no input makes the loop reverse, step down or take fine steps; the stagger simulation with corner delays reaches these branches"

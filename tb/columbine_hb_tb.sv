@@ -82,7 +82,6 @@ module columbine_hb_tb;
   int      since_release;
   bit      reset_seen;
   bit      released_once;
-  bit      ready_after_release;
   bit      held [2];
   logic [1023:0] held_data [2];
   logic    held_last [2];
@@ -102,6 +101,8 @@ module columbine_hb_tb;
   // the four-state run judges every control output, not only the handshakes
   bit      check_all_known;
 
+  // CONFIG words taken on the first edges of a reset must write nothing
+
   // measurements
   bit      measure;
   int      latency_max;
@@ -109,6 +110,9 @@ module columbine_hb_tb;
   longint  measure_first_take;
   longint  measure_last_take;
   longint  measure_data_words;
+
+  // random words and readies while the block runs on scan_clk
+  bit      test_traffic;
 
   // scan_en rule monitor
   bit      scan_rule_armed;
@@ -196,6 +200,9 @@ module columbine_hb_tb;
   endfunction
 
   function automatic void drive_inputs();
+    if (test_traffic) begin
+      return;
+    end
     drive_bus();
     pp_ready = ready_next(PP, pp_ready);
     ex_ready = ready_next(EX, ex_ready);
@@ -350,7 +357,6 @@ module columbine_hb_tb;
           fail($sformatf("bench error: reset held for %0d edges", reset_edges));
         end
         since_release = 0;
-        ready_after_release = 0;
       end
       reset_edges = 0;
       since_release++;
@@ -360,7 +366,8 @@ module columbine_hb_tb;
     // registers behind a two-flop synchronizer, so none can clear earlier.
     if (reset_edges >= 4) begin
       if (reset_edges == 4) begin
-        model.reset(cycle - 32);
+        // configuration taken from 8 cycles before rst_n fell may be lost
+        model.reset(cycle - 12);
         forget_traffic();
         reset_seen = 1;
         $display("cycle %0d: reset has acted", cycle);
@@ -389,12 +396,13 @@ module columbine_hb_tb;
       rebuild_value = 1'b0;
       last_progress_cycle = cycle;
     end
-    if (since_release >= 1 && !ready_after_release) begin
-      if (in_ready === 1'b1) begin
-        ready_after_release = 1;
-      end else if (since_release >= 7) begin
-        fail("in_ready not 1 within 6 cycles after rst_n rises");
-      end
+    // in_ready rises after the fifth edge with rst_n high, not before
+    if (since_release >= 1 && since_release <= 5 && in_ready !== 1'b0) begin
+      fail($sformatf("in_ready %b after %0d edges with rst_n high, before the fifth", in_ready,
+                     since_release - 1));
+    end
+    if (since_release == 6 && in_ready !== 1'b1) begin
+      fail($sformatf("in_ready %b after the fifth edge with rst_n high", in_ready));
     end
 
     // force bus
@@ -409,6 +417,8 @@ module columbine_hb_tb;
         measure_last_take = cycle;
         measure_data_words++;
       end
+      // A word taken on the first edges of a reset may still act, so the
+      // model treats it like every word that a reset cuts off.
       model.take(in_tag, in_data, cycle);
       bus_taken = 1;
       words_taken++;
@@ -467,6 +477,19 @@ module columbine_hb_tb;
     end
   endtask
 
+  // Offer random words of every tag and move both readies, at a falling edge of scan_clk
+  function automatic void drive_test_traffic();
+    in_valid = 1'($urandom_range(3) != 0);
+    in_tag = 3'($urandom_range(7));
+    in_data = stim.random_bits();
+    if ($urandom_range(1)) begin
+      in_tag = 3'd4;
+    end
+    pp_ready = !pp_ready;
+    ex_ready = 1'($urandom_range(1));
+    scan_in = $urandom();
+  endfunction
+
   // Run scan_clk for a number of periods, from low to low
   task automatic scan_pulses(int count);
     repeat (count) begin
@@ -474,8 +497,22 @@ module columbine_hb_tb;
       scan_clk = 1'b1;
       #2.5;
       scan_clk = 1'b0;
+      if (test_traffic) begin
+        drive_test_traffic();
+      end
     end
   endtask
+
+  // Return the bus and the readies to the bench's drivers
+  function automatic void end_test_traffic();
+    test_traffic = 0;
+    bus_busy = 0;
+    bus_taken = 0;
+    in_valid = 1'b0;
+    pp_ready = 1'b1;
+    ex_ready = 1'b1;
+    scan_in = '0;
+  endfunction
 
   // Change scan_en with scan_clk held low two periods before and after
   task automatic scan_enable(logic value);
@@ -855,65 +892,134 @@ module columbine_hb_tb;
     end
   endtask
 
-  // Check that the ports are quiet while rst_n is low in test mode
+  // Check that the ports are quiet from the first scan_clk edge with rst_n
+  // low in test mode, since the synchronizer is bypassed
   task automatic check_test_reset();
     rst_n = 1'b0;
-    scan_pulses(4);
-    if (in_ready !== 1'b0 || pp_valid !== 1'b0 || ex_valid !== 1'b0 || ex_pass_done !== 1'b0) begin
-      fail("port active in reset in test mode");
+    for (int k = 0; k < 4; k++) begin
+      scan_pulses(1);
+      if (in_ready !== 1'b0 || pp_valid !== 1'b0 || ex_valid !== 1'b0 || ex_pass_done !== 1'b0) begin
+        fail($sformatf("port active %0d scan_clk edges into a reset in test mode: in_ready %b pp_valid %b ex_valid %b ex_pass_done %b",
+                       k + 1, in_ready, pp_valid, ex_valid, ex_pass_done));
+      end
     end
   endtask
 
   task automatic enter_test_mode();
-    $display("test mode: calibration window of 512 scan clock periods");
+    $display("test mode: calibration window of 512 scan clock periods, with words and readies moving");
     @(negedge clk);
     test_mode = 1'b1;
+    test_traffic = 1;
     scan_pulses(520);
     $display("test mode: shift, capture, shift");
     scan_enable(1'b1);
-    for (int k = 0; k < 64; k++) begin
-      scan_in = $urandom();
-      scan_pulses(1);
-    end
+    scan_pulses(64);
     scan_enable(1'b0);
     scan_pulses(1);
     scan_enable(1'b1);
-    scan_in = '0;
     scan_pulses(64);
     scan_enable(1'b0);
+    scan_pulses(8);
   endtask
 
   task automatic run_test_mode();
-    $display("test mode: traffic before");
+    stim.shadow = new();
+    $display("test mode: configure, load and run a pass");
     stim.setup_all(STYLE_WIDE, stim.random_threshold());
     stim.send_pass(3'd0, STYLE_WIDE);
     wait_idle(3000);
 
+    // the flops lose the scale table and the threshold, the memories keep the rest
+    model.test_session();
+    stim.shadow.test_session();
     enter_test_mode();
 
     $display("test mode: clk-domain reset alone");
     check_test_reset();
     rst_n = 1'b1;
-    scan_pulses(4);
+    scan_pulses(16);
 
-    $display("test mode: reset together with test_mode low");
+    $display("test mode: leave with rst_n low");
     rst_n = 1'b0;
     scan_pulses(2);
     #1.0;
-    model.power_up();
     test_mode = 1'b0;
+    end_test_traffic();
     scan_free_run = 1;
     @(negedge clk);
     repeat (10) @(negedge clk);
     rst_n = 1'b1;
+    stim.shadow.reset(0);
 
-    $display("test mode: traffic after, scan domain held in reset");
-    stim.setup_all(STYLE_WIDE, stim.random_threshold());
-    stim.send_pass(3'd0, STYLE_WIDE);
+    // Put every word's threshold at its largest displacement, so that a
+    // reference changed in test mode sets the pass's flag
+    $display("test mode: scale table again, then passes on the memories as they were");
+    stim.send_scales(STYLE_WIDE);
+    for (int c = 0; c < 128; c++) begin
+      stim.send_at_boundary(3'd0, stim.force_word(STYLE_WIDE), 1'b0);
+    end
     stim.send_threshold(stim.random_threshold());
+    stim.send_pass(3'd3, STYLE_WIDE);
     stim.send_pass(3'd0, STYLE_WIDE);
     wait_idle(4000);
     scan_free_run = 0;
+  endtask
+
+  // Let one atom of each word move, or a few, and set each word's threshold
+  // at the largest displacement it checks. Passes alternate between no flag
+  // and exactly one flag, from a threshold one below the displacement.
+  task automatic run_flags();
+    bit [7:0] movers [128];
+    stim.shadow = new();
+    $display("flags: configure");
+    stim.send_scales(STYLE_WIDE);
+    stim.send_rows(63);
+    wait_idle(1000);
+
+    for (int round = 0; round < 6; round++) begin
+      case (round % 3)
+        0: set_ready(READY_ON, READY_ON);
+        1: begin
+          ready_percent[PP] = 60;
+          ready_percent[EX] = 80;
+          set_ready(READY_RANDOM, READY_RANDOM);
+        end
+        default: set_ready(READY_TOGGLE, READY_ON);
+      endcase
+      gap_percent = (round % 3 == 1) ? 20 : 0;
+
+      $display("flags: round %0d, positions loaded, then velocity for the movers only", round);
+      stim.send_pass(3'd2, STYLE_WIDE);
+      for (int c = 0; c < 128; c++) begin
+        movers[c] = 8'(1) << $urandom_range(7);
+        if ($urandom_range(7) == 0) begin
+          movers[c] |= 8'(1) << $urandom_range(7);
+        end
+        stim.send(3'd3, stim.movers_word(3'd3, movers[c]));
+      end
+
+      for (int pass = 0; pass < 4; pass++) begin
+        bit [2:0] tag;
+        int       above;
+        string    tag_name;
+        tag = (pass == 2) ? 3'd3 : 3'd0;
+        tag_name = (pass == 2) ? "LOAD_VEL" : "FORCE";
+        above = (pass % 2 == 1) ? $urandom_range(127) : -1;
+        $display("flags: round %0d, %s pass with %s", round, tag_name,
+                 (above < 0) ? "every word at its threshold" : $sformatf("word %0d above", above));
+        for (int c = 0; c < 128; c++) begin
+          stim.send_at_boundary(tag, stim.movers_word(tag, movers[c]), c == above);
+        end
+      end
+
+      $display("flags: round %0d, FORCE pass with every product at a rounding point", round);
+      for (int c = 0; c < 128; c++) begin
+        stim.send(3'd0, stim.rounding_word());
+      end
+      wait_idle(6000);
+    end
+    gap_percent = 0;
+    set_ready(READY_ON, READY_ON);
   endtask
 
   // Break the scan_en rule once: the assertion must fire
@@ -995,7 +1101,7 @@ module columbine_hb_tb;
     since_release = 0;
     reset_seen = 0;
     released_once = 0;
-    ready_after_release = 0;
+    test_traffic = 0;
     for (int s = 0; s < 2; s++) begin
       held[s] = 0;
       held_data[s] = '0;
@@ -1066,6 +1172,7 @@ module columbine_hb_tb;
       "testmode": run_test_mode();
       "scanrule": run_scan_rule();
       "mixed": run_mixed();
+      "flags": run_flags();
       "fourstate": begin
         stim.send_scales(STYLE_WIDE);
         stim.send_rows(63);

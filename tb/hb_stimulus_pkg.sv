@@ -1,6 +1,7 @@
 // Columbine-HB testbench stimulus
 
 package hb_stimulus_pkg;
+  import hb_model_pkg::*;
 
   // data styles
   localparam int STYLE_WIDE = 0;
@@ -15,6 +16,10 @@ package hb_stimulus_pkg;
 
     // words waiting for the force bus, oldest first
     bus_word queue[$];
+
+    // the block's state as the queued words will leave it, for runs that
+    // choose a word's threshold from the displacements it will check
+    hb_model shadow;
 
     function bit [767:0] random_bits();
       bit [767:0] value;
@@ -135,6 +140,12 @@ package hb_stimulus_pkg;
       word.tag = tag;
       word.data = data;
       queue.push_back(word);
+      if (shadow != null) begin
+        shadow.take(tag, data, 0);
+        shadow.pp_beats.delete();
+        shadow.ex_beats.delete();
+        shadow.pass_results.delete();
+      end
     endfunction
 
     function void send_scales(int style);
@@ -161,6 +172,94 @@ package hb_stimulus_pkg;
           default: send(tag, force_word(style));
         endcase
       end
+    endfunction
+
+    // Displacement of one axis anywhere in the 32-bit range
+    function bit [31:0] pick_displacement();
+      case ($urandom_range(15))
+        0: return 32'h8000_0000;
+        1: return 32'h7FFF_FFFF;
+        2: return 32'hFFFF_FFFF;
+        3: return 32'd1;
+        4: return 32'($urandom_range(65535)) << $urandom_range(16);
+        default: return $urandom();
+      endcase
+    endfunction
+
+    // Data word in which only the atoms of mask get values, and the rest zero
+    function bit [767:0] movers_word(bit [2:0] tag, bit [7:0] mask);
+      bit [767:0] word;
+      word = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (mask[i]) begin
+          for (int axis = 0; axis < 3; axis++) begin
+            word[96 * i + 32 * axis +: 32] = (tag == 3'd0) ? pick_force(STYLE_WIDE) : pick_displacement();
+          end
+        end
+      end
+      return word;
+    endfunction
+
+    // Force whose product with the scale has a fraction just below or at
+    // or above one half, so that an error in the low bits of the product
+    // moves the rounded velocity step. The force is solved through the
+    // inverse of the scale's odd part, modulo 2^32.
+    function bit [31:0] pick_rounding_force(bit [31:0] scale_value);
+      bit [31:0] odd;
+      bit [31:0] inverse;
+      bit [31:0] delta;
+      bit [31:0] target;
+      bit [31:0] solved;
+      int        shift;
+      int        range;
+      if (scale_value == 0) begin
+        return pick_force(STYLE_WIDE);
+      end
+      odd = scale_value;
+      shift = 0;
+      while (!odd[0]) begin
+        odd = odd >> 1;
+        shift++;
+      end
+      inverse = odd;
+      repeat (5) begin
+        inverse = inverse * (32'd2 - odd * inverse);
+      end
+      // a distance from the half of up to 2^24 steps of 2^shift, below 2^31
+      range = $urandom_range(24);
+      if (range + shift > 30) begin
+        range = 30 - shift;
+      end
+      delta = (shift >= 31) ? '0 : 32'($urandom_range(1 << range, 1)) << shift;
+      target = $urandom_range(1) ? 32'h8000_0000 - delta : 32'h8000_0000 + delta;
+      solved = (target >> shift) * inverse;
+      return (32'($urandom()) << (32 - shift)) | (solved & (32'hFFFF_FFFF >> shift));
+    endfunction
+
+    // FORCE word whose every product lies at a rounding point
+    function bit [767:0] rounding_word();
+      bit [767:0] word;
+      for (int i = 0; i < 8; i++) begin
+        int atom;
+        atom = 8 * shadow.word_count + i;
+        for (int axis = 0; axis < 3; axis++) begin
+          word[96 * i + 32 * axis +: 32] = pick_rounding_force(shadow.scale[shadow.attribute[atom][23:18]]);
+        end
+      end
+      return word;
+    endfunction
+
+    // Send a data word behind a threshold at the largest displacement it
+    // checks, or one below it when above is set, so that exactly that
+    // atom decides the word's flag
+    function void send_at_boundary(bit [2:0] tag, bit [767:0] data, bit above);
+      bit [63:0] total;
+      total = shadow.word_sum_after(tag, data);
+      if (above && total != 0) begin
+        total = total - 1;
+      end
+      send_threshold(total);
+      send(tag, data);
     endfunction
 
     // Configure everything and load every atom

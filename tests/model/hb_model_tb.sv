@@ -157,11 +157,21 @@ module hb_model_tb;
     expect_equal("LOAD_VEL keeps position", model.pp_beats[128 + 1].data[127:0],
                  {attribute_of(8, 8, 0), 32'hFFFF_FFF0, 32'h200, 32'h100});
 
+    // displacement that the next word will check: 7^2 + 7^2 after FORCE, none for the others
+    expect_equal("FORCE sum ahead", 128'(model.sum_after(3'd0, uniform_word(32'd0, 32'd0, 32'd0), 3)), 128'd98);
+    expect_equal("LOAD_VEL sum ahead", 128'(model.sum_after(3'd3, uniform_word(32'd9, 32'd9, 32'd9), 3)), 128'd0);
+    expect_equal("REBUILD sum ahead", 128'(model.sum_after(3'd1, uniform_word(32'd0, 32'd0, 32'd0), 3)), 128'd0);
+    word = uniform_word(32'd0, 32'd0, 32'd0);
+    word[96 * 6 +: 32] = 32'd2;
+    expect_equal("largest sum of a word", 128'(model.word_sum_after(3'd0, word)), 128'd113);
+
     // FORCE with zero force moves each atom by its velocity (7, -7, 0)
     uniform_pass(model, 3'd0, uniform_word(32'd0, 32'd0, 32'd0));
     expect_equal("FORCE moves", model.pp_beats[256].data[95:0], {32'hFFFF_FFF0, 32'h1F9, 32'h107});
     expect_equal("FORCE flags at threshold 0", 128'(model.pass_results[2]), 128'd1);
     expect_equal("FORCE atom flag", 128'(model.last_flags[7]), 128'd1);
+
+    expect_equal("LOAD_VEL checks the stored position", 128'(model.sum_after(3'd3, '0, 0)), 128'd98);
 
     // a threshold equal to the distance gives no flag: 14^2 + 14^2 = 392, then 21^2 + 21^2 = 882
     model.take(3'd4, threshold_word(64'd392), 0);
@@ -264,6 +274,17 @@ module hb_model_tb;
     expect_equal("defined record compared", 128'(model.pp_beats[0].care[31:0]), 128'hFFFF_FFFF);
     model.take(3'd0, uniform_word(32'd0, 32'd0, 32'd0), 301);
     expect_equal("undefined record masked", 128'(model.pp_beats[1].care[31:0]), 128'd0);
+
+    // a test session loses the flops' scale table and threshold, not the memories
+    $display("test session");
+    model.test_session();
+    expect_equal("scale lost", 128'(model.scale_known[1]), 128'd0);
+    expect_equal("threshold lost", 128'(model.threshold_known), 128'd0);
+    expect_equal("position kept", 128'(model.position_known[7]), 128'd1);
+    expect_equal("attribute kept", 128'(model.attribute_known[7]), 128'd1);
+    model.reset(0);
+    expect_equal("threshold after the reset", 128'(model.threshold_known), 128'd1);
+    expect_equal("scale still lost", 128'(model.scale_known[1]), 128'd0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
