@@ -14,7 +14,7 @@ include flow/partition/partition.mk
 -include flow/top/top.mk
 -include tools/sim*.mk
 
-.PHONY: help tools-check test test-signoff test-flow test-early test-check test-cases clean
+.PHONY: help tools-check test signoff test-signoff test-flow test-early test-check test-cases clean
 
 # Simulation tests of tools/sim*.mk
 SIM_TESTS ?= bench bench-own test-partition test-stagger
@@ -28,6 +28,7 @@ help:
 	@echo "make check-partition      floorplan and scan targets on the placed and routed layout"
 	@echo "make early-partition      sign-off of constraints and taps on the placed layout"
 	@echo "make test                 what CI runs"
+	@echo "make signoff              every level rebuilt, the whole sign-off and the own scripts"
 
 # Refuse to run without the installed tools
 tools-check:
@@ -65,6 +66,18 @@ test-cases:
 	@echo "test-cases: the check failed the bad layout on its six targets, as it must"
 
 test: test-signoff $(SIM_TESTS) test-flow test-early test-check check-levels test-scan-partition test-scan-partition-broken test-equiv
+
+# Whole sign-off of every level, rebuilt from the committed files, then the
+# project's own scripts. It runs outside CI and every part runs even when an
+# earlier one fails, so that each miss is seen.
+signoff:
+	@status=0; \
+	$(MAKE) final-partition abstract-partition final-top || status=1; \
+	$(SIGNOFF) run signoff/hb_partition.toml --out build/signoff/hb_partition -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/columbine_hb.toml --out build/signoff/columbine_hb -j $(THREADS) || status=1; \
+	$(MAKE) -k check-levels test-scan-partition test-scan-top check-signoff-scripts test-equiv \
+	  CHECK_REQUIRE_TOP=1 || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/synth build/hb_partition build/signoff/hb_partition*

@@ -319,7 +319,7 @@ first half of the period. The stagger is therefore delay-locked.
 
 Six delay units of matched inverter pairs are connected in series, and slot
 ``k`` takes the output of unit ``k`` (slot 0 takes ``scan_clk`` itself). Each
-unit has a fixed part of 12 pairs and six binary-weighted sections of 1 to
+unit has a fixed part of 14 pairs and six binary-weighted sections of 1 to
 32 pairs. A coarse setting of 6 bits, shared by all six units, selects the
 sections, so one coarse step moves the total delay by six pairs. A fine
 setting ``f`` of 0 to 5 adds one extra pair to ``f`` of the units, spread so
@@ -371,22 +371,35 @@ exists only while the ratio of SS to FF delay stays below 3. A directed
 simulation of the loop, with delay models for the SS and FF stage delays,
 must lock from the start tap to T at both corners.
 
-=========================  ==========================================
-Item                       Value
-=========================  ==========================================
-start tap                  coarse 20, fine 0
-start delay at FF          from the stagger simulation
-start delay at SS          from the stagger simulation
-locked tap at FF           from the stagger simulation
-locked tap at SS           from the stagger simulation
-=========================  ==========================================
+The figures below come from the stagger simulation (delay models taken from
+the Liberty of each corner, with pin loads only) and from the project's
+stagger script on the top's clock-tree database (placement-estimated wires).
+The second column is the better estimate. Both are estimates until the
+script runs on the routed top.
 
-The start tap is a parameter of the clock hub. The delays and locked taps are
-filled in from the stagger simulation in ``tests/stagger`` once it has run.
-Sign-off times shift mode at each corner with the tap that the loop locks to
-there, set by case analysis and computed by a project script from the routed
-layout's delays. If the locked loop cannot be closed in time, fixed chains
-sized at SS stand in, and the FF spacing becomes a listed miss.
+=============================  ===================  =========================
+Item                           Stagger simulation   Clock-tree database
+=============================  ===================  =========================
+start tap                      coarse 15, fine 0    coarse 15, fine 0
+start line delay at SS         1.19T                1.095T
+start line delay at FF         0.56T                0.521T
+tap for a line of T at SS      coarse 11, fine 3    coarse 11, fine 2
+tap for a line of T at FF      coarse 52, fine 3    coarse 54, fine 5
+worst slot error at SS         +10.1 ps             +87.1 ps
+worst slot error at FF         +9.5 ps              +39.7 ps
+=============================  ===================  =========================
+
+The start tap is a parameter of the clock hub. Sign-off times shift mode at
+each corner with the tap that the loop locks to there, set by case analysis
+and computed by the stagger script from the layout's delays.
+
+The phase detector's flop must be clocked from the point where ``scan_clk``
+enters the line. On the clock-tree database its clock pin sat on a leaf about
+400 ps later than the line's input, so the detector saw the line about 400 ps
+short. At SS the loop would then settle about 400 ps long, and at FF the start
+tap would read below 0.5T and the loop would run to the shortest tap. This is
+open, and listed in the pending items, until the detector's clock is taken
+from the line's input and kept out of the clock tree.
 
 Changing scan_en
 ~~~~~~~~~~~~~~~~
