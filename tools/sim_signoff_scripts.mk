@@ -1,0 +1,169 @@
+# Flat timing, shift stagger and shift IR drop on the layouts
+
+SCRIPTS := flow/checks
+SCRIPTS_BUILD := build/scripts
+SCRIPTS_THREADS ?= 4
+SCRIPTS_TIMEOUT ?= 3600
+scripts_run = timeout $(SCRIPTS_TIMEOUT) $(LAYPNR) -exit -no_splash -threads $(SCRIPTS_THREADS)
+
+# Layouts. The top is taken from its final results once they exist, and
+# until then from the latest database of its flow, with parasitics
+# estimated from the placement.
+SCRIPTS_TOP := columbine_hb
+SCRIPTS_PARTITION := hb_partition
+SCRIPTS_TOP_RESULTS ?= build/$(SCRIPTS_TOP)/flow/results/asap7/$(SCRIPTS_TOP)/base
+SCRIPTS_TOP_FINAL ?= build/$(SCRIPTS_TOP)/final/$(SCRIPTS_TOP).v
+SCRIPTS_TOP_STAGES := 6_final 5_route 5_1_grt 4_cts
+SCRIPTS_TOP_ODB ?= $(firstword $(wildcard $(foreach stage,$(SCRIPTS_TOP_STAGES),$(SCRIPTS_TOP_RESULTS)/$(stage).odb)))
+SCRIPTS_PARTITION_RESULTS ?= build/$(SCRIPTS_PARTITION)/flow/results/asap7/$(SCRIPTS_PARTITION)/base
+SCRIPTS_PARTITION_NETLIST ?= build/$(SCRIPTS_PARTITION)/final/$(SCRIPTS_PARTITION).v
+SCRIPTS_PARTITION_VIEWS ?= build/$(SCRIPTS_PARTITION)/abstract
+
+# Libraries of a corner (slow, typical, fast) for both levels
+SCRIPTS_VT := $(sort $(PARTITION_VT) $(TOP_VT))
+SCRIPTS_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeram7_64x256.lib $(PARTITION_MACRO_LIBS)
+scripts_libs = $(call asap7_corner_libs,$(1),$(SCRIPTS_VT)) $(SCRIPTS_MACRO_LIBS)
+
+# Work on copies, since both flows may write their results while a script runs
+SCRIPTS_TOP_COPY := $(SCRIPTS_BUILD)/top
+SCRIPTS_PARTITION_COPY := $(SCRIPTS_BUILD)/partition
+scripts_copy = mkdir -p $(2) && { cmp -s $(1) $(2)/$(notdir $(3)) || cp $(1) $(2)/$(notdir $(3)); }
+
+.PHONY: scripts-inputs check-flat-timing check-flat-timing-bad check-stagger-layout \
+  check-stagger-layout-bad check-shift-ir check-shift-ir-bad check-signoff-scripts
+
+# Copy the partition's final netlist, parasitics and database, and the top's
+# netlist and parasitics, written from its database where it is not final
+scripts-inputs:
+	@test -f $(SCRIPTS_PARTITION_NETLIST) || { echo "$@: no partition netlist $(SCRIPTS_PARTITION_NETLIST)"; exit 1; }
+	@test -f $(SCRIPTS_PARTITION_RESULTS)/6_final.spef || { echo "$@: no partition parasitics"; exit 1; }
+	@test -n "$(SCRIPTS_TOP_ODB)" || { echo "$@: no top database under $(SCRIPTS_TOP_RESULTS)"; exit 1; }
+	@$(call scripts_copy,$(SCRIPTS_PARTITION_NETLIST),$(SCRIPTS_PARTITION_COPY),$(SCRIPTS_PARTITION).v)
+	@$(call scripts_copy,$(SCRIPTS_PARTITION_RESULTS)/6_final.spef,$(SCRIPTS_PARTITION_COPY),$(SCRIPTS_PARTITION).spef)
+	@$(call scripts_copy,$(SCRIPTS_PARTITION_RESULTS)/6_final.odb,$(SCRIPTS_PARTITION_COPY),$(SCRIPTS_PARTITION).odb)
+	@$(call scripts_copy,$(SCRIPTS_PARTITION_VIEWS)/$(SCRIPTS_PARTITION)_typical.lib,$(SCRIPTS_PARTITION_COPY),$(SCRIPTS_PARTITION)_typical.lib)
+	@$(call scripts_copy,$(SCRIPTS_TOP_ODB),$(SCRIPTS_TOP_COPY),$(SCRIPTS_TOP).odb)
+	@if [ -f $(SCRIPTS_TOP_FINAL) ] && [ -f $(SCRIPTS_TOP_RESULTS)/6_final.spef ]; then \
+	  $(call scripts_copy,$(SCRIPTS_TOP_FINAL),$(SCRIPTS_TOP_COPY),$(SCRIPTS_TOP).v) && \
+	  $(call scripts_copy,$(SCRIPTS_TOP_RESULTS)/6_final.spef,$(SCRIPTS_TOP_COPY),$(SCRIPTS_TOP).spef) && \
+	  echo "final: $(SCRIPTS_TOP_FINAL), $(SCRIPTS_TOP_RESULTS)/6_final.spef" > $(SCRIPTS_TOP_COPY)/source.txt; \
+	else \
+	  ESTIMATE_ODB=$(abspath $(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).odb) ESTIMATE_LIBS="$(call scripts_libs,slow)" \
+	  ESTIMATE_NETLIST=$(abspath $(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).v) ESTIMATE_SPEF=$(abspath $(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).spef) \
+	    $(scripts_run) $(SCRIPTS)/estimate_parasitics.tcl > $(SCRIPTS_TOP_COPY)/estimate.log 2>&1 \
+	    || { tail -20 $(SCRIPTS_TOP_COPY)/estimate.log; exit 1; }; \
+	  echo "$(SCRIPTS_TOP_ODB), parasitics estimated from the placement" > $(SCRIPTS_TOP_COPY)/source.txt; \
+	fi
+	@echo "$@: top from $$(cat $(SCRIPTS_TOP_COPY)/source.txt)"
+
+# A script must fail its bad input with exit 1 and name each miss:
+# $(call scripts_fail,COMMAND,LOG,MISSES)
+define scripts_fail
+@mkdir -p $(SCRIPTS_BUILD)/cases
+@$(1) > $(2) 2>&1; status=$$?; grep -v "^read \|^wrote " $(2); \
+if [ $$status -ne 1 ]; then echo "$@: the script exited $$status on its bad input, not 1"; exit 1; fi; \
+for miss in $(3); do grep -Eq "^  miss  $$miss( |$$)" $(2) || { echo "$@: $$miss was not found missed"; exit 1; }; done
+@echo "$@: the script failed its bad input, as it must"
+endef
+
+# Flat timing: one session for each mode and corner
+
+SCRIPTS_MODES := func shift capture
+SCRIPTS_CORNERS := slow fast
+SCRIPTS_PATHS ?= 20
+
+flat_env = FLAT_LIBS="$(call scripts_libs,$(1))" FLAT_TOP=$(SCRIPTS_TOP) \
+  FLAT_TOP_NETLIST=$(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).v FLAT_TOP_SPEF=$(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).spef \
+  FLAT_PARTITION=$(SCRIPTS_PARTITION) FLAT_PARTITION_NETLIST=$(SCRIPTS_PARTITION_COPY)/$(SCRIPTS_PARTITION).v \
+  FLAT_PARTITION_SPEF=$(SCRIPTS_PARTITION_COPY)/$(SCRIPTS_PARTITION).spef FLAT_PATHS=$(SCRIPTS_PATHS)
+
+check-flat-timing: scripts-inputs
+	@mkdir -p $(SCRIPTS_BUILD)/flat
+	@status=0; \
+	$(foreach corner,$(SCRIPTS_CORNERS),$(foreach mode,$(SCRIPTS_MODES), \
+	  echo "$@: $(mode) at $(corner)"; \
+	  $(call flat_env,$(corner)) FLAT_MODE=$(mode) FLAT_CORNER=$(corner) \
+	  FLAT_SDC=flow/constraints/$(SCRIPTS_TOP)_$(mode).sdc FLAT_OUT=$(SCRIPTS_BUILD)/flat \
+	    $(scripts_run) $(SCRIPTS)/flat_timing.tcl > $(SCRIPTS_BUILD)/flat/$(mode)_$(corner).log 2>&1 || status=1; \
+	  grep -E "^  (setup|hold|miss) |^flat_timing.tcl: [0-9]|hold inside|^[a-z_]+ +[-0-9.]+$$" \
+	    $(SCRIPTS_BUILD)/flat/$(mode)_$(corner).log || tail -5 $(SCRIPTS_BUILD)/flat/$(mode)_$(corner).log;)) \
+	if [ $$status -ne 0 ]; then echo "$@: missed or could not run; see $(SCRIPTS_BUILD)/flat/"; exit 1; fi
+	@echo "$@: every mode met setup and hold at both corners"
+
+check-flat-timing-bad:
+	$(call scripts_fail,$(call flat_env,slow) FLAT_TOP=flat_bad_top FLAT_TOP_NETLIST=tests/cases/flat_bad_top.v \
+	  FLAT_TOP_SPEF=tests/cases/flat_bad_top.spef FLAT_PARTITION=flat_bad_block \
+	  FLAT_PARTITION_NETLIST=tests/cases/flat_bad_block.v FLAT_PARTITION_SPEF=tests/cases/flat_bad_block.spef \
+	  FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_bad.sdc FLAT_OUT=$(SCRIPTS_BUILD)/cases \
+	  $(scripts_run) $(SCRIPTS)/flat_timing.tcl,$(SCRIPTS_BUILD)/cases/flat_timing.log,setup_func_slow hold_func_slow)
+
+# Stagger of the shift groups on the flat layout at each corner
+
+SCRIPTS_HUB_RTL ?= rtl/clock/hb_clock_hub.sv
+SCRIPTS_SCAN_PERIOD := 5000
+
+stagger_env = $(call flat_env,$(1)) STAGGER_CORNER=$(1) STAGGER_PERIOD=$(SCRIPTS_SCAN_PERIOD)
+
+check-stagger-layout: scripts-inputs
+	@mkdir -p $(SCRIPTS_BUILD)/stagger
+	@status=0; \
+	$(foreach corner,$(SCRIPTS_CORNERS), \
+	  echo "$@: $(corner)"; \
+	  $(call stagger_env,$(corner)) STAGGER_HUB_RTL=$(SCRIPTS_HUB_RTL) \
+	    $(scripts_run) $(SCRIPTS)/stagger.tcl > $(SCRIPTS_BUILD)/stagger/$(corner).log 2>&1 || status=1; \
+	  grep -v "^read \|^wrote \|^  tap \|^\[" $(SCRIPTS_BUILD)/stagger/$(corner).log;) \
+	if [ $$status -ne 0 ]; then echo "$@: missed or could not run; see $(SCRIPTS_BUILD)/stagger/"; exit 1; fi
+	@echo "$@: the stagger met its targets at both corners"
+
+# A hub whose start tap puts the line past one and a half periods
+check-stagger-layout-bad: scripts-inputs
+	$(call scripts_fail,$(call stagger_env,slow) STAGGER_HUB_RTL=tests/cases/stagger_start_bad.sv \
+	  $(scripts_run) $(SCRIPTS)/stagger.tcl,$(SCRIPTS_BUILD)/cases/stagger.log,start_tap)
+
+# Shift-workload IR drop: the partition on its own grid, then the top with
+# each partition instance drawing that power. The supply is the typical
+# corner's 0.7 V, at which the integrate workload's drop is judged.
+
+SCRIPTS_SUPPLY := 0.7
+SCRIPTS_IR := $(SCRIPTS_BUILD)/ir
+SCRIPTS_BUMPS ?= $(SCRIPTS_IR)/bumps.toml
+
+ir_env = IR_SUPPLY=$(SCRIPTS_SUPPLY) IR_ACTIVITY=0.5 IR_SCALE=1.25 IR_LIMIT_PCT=3
+ir_partition = $(ir_env) IR_LEVEL=partition IR_ODB=$(SCRIPTS_PARTITION_COPY)/$(SCRIPTS_PARTITION).odb \
+  IR_SPEF=$(SCRIPTS_PARTITION_COPY)/$(SCRIPTS_PARTITION).spef IR_SDC=flow/constraints/$(SCRIPTS_PARTITION)_shift.sdc \
+  IR_LIBS="$(call asap7_corner_libs,typical,$(PARTITION_VT)) $(PARTITION_MACRO_LIBS)" IR_OUT=$(SCRIPTS_IR)/partition \
+  $(scripts_run) $(SCRIPTS)/shift_ir.tcl
+ir_top = $(ir_env) IR_LEVEL=top IR_ODB=$(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).odb \
+  IR_SPEF="$(if $(filter final:%,$(shell cat $(SCRIPTS_TOP_COPY)/source.txt 2>/dev/null)),$(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).spef)" \
+  IR_SDC=flow/constraints/$(SCRIPTS_TOP)_shift.sdc \
+  IR_LIBS="$(call asap7_corner_libs,typical,$(TOP_VT)) $(ASAP7_LIB_DIR)/fakeram7_64x256.lib $(SCRIPTS_PARTITION_COPY)/$(SCRIPTS_PARTITION)_typical.lib" \
+  IR_PARTITION=$(SCRIPTS_PARTITION) IR_PARTITION_RESULT=$(SCRIPTS_IR)/partition/partition.txt \
+  IR_LAYER_RC="M8 8.4e-3 M9 8.9e-3" IR_BUMPS=$(1) IR_OUT=$(2) $(scripts_run) $(SCRIPTS)/shift_ir.tcl
+
+# Write the bumps of the copied top, as its sign-off configuration takes them
+$(SCRIPTS_IR)/bumps.toml: scripts-inputs
+	@mkdir -p $(@D)
+	@BUMPS_ODB=$(abspath $(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).odb) BUMPS_OUT=$(abspath $@) \
+	  $(scripts_run) flow/top/bumps.tcl > $(SCRIPTS_IR)/bumps.log 2>&1 || { tail -5 $(SCRIPTS_IR)/bumps.log; exit 1; }
+	@tail -1 $(SCRIPTS_IR)/bumps.log
+
+$(SCRIPTS_IR)/partition/partition.txt: scripts-inputs
+	@mkdir -p $(@D)
+	@echo "shift IR: partition"
+	@$(ir_partition) > $(SCRIPTS_IR)/partition.log 2>&1; status=$$?; \
+	  grep -E "^shift_ir.tcl: |^  miss " $(SCRIPTS_IR)/partition.log || tail -5 $(SCRIPTS_IR)/partition.log; \
+	  if [ $$status -ne 0 ]; then rm -f $@; echo "shift IR: the partition missed or could not run"; exit 1; fi
+
+check-shift-ir: $(SCRIPTS_IR)/partition/partition.txt $(SCRIPTS_BUMPS)
+	@echo "$@: top"
+	@$(call ir_top,$(SCRIPTS_BUMPS),$(SCRIPTS_IR)/top) > $(SCRIPTS_IR)/top.log 2>&1; status=$$?; \
+	  grep -E "^shift_ir.tcl: |^  miss |^(level|partition|top|top's|VDD|VSS)[ :]" $(SCRIPTS_IR)/top.log || tail -5 $(SCRIPTS_IR)/top.log; \
+	  if [ $$status -ne 0 ]; then echo "$@: missed or could not run; see $(SCRIPTS_IR)/"; exit 1; fi
+
+# One feed point a net in place of the bumps
+check-shift-ir-bad: $(SCRIPTS_IR)/partition/partition.txt
+	$(call scripts_fail,$(call ir_top,tests/cases/shift_ir_bumps_bad.toml,$(SCRIPTS_BUILD)/cases/ir),$(SCRIPTS_BUILD)/cases/shift_ir.log,ir_VDD ir_VSS)
+
+# Every script on the layouts and on its bad input
+check-signoff-scripts: check-flat-timing check-flat-timing-bad check-stagger-layout check-stagger-layout-bad \
+  check-shift-ir check-shift-ir-bad
