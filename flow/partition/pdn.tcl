@@ -20,12 +20,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the memories' M4 supply pins to dense M5 straps above them. Each
-# memory draws 2.5 to 4 mW through pins only 96 nm wide, and with the core's
-# straps alone the drop at a register file read 1.4% against the 0.5% budget.
-# The grid keeps no halo, so the core's straps run up to each memory and the
-# rows just above it are fed as well as any other.
-define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {0.0 0.0 0.0 0.0}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
+# Join the memories' M4 supply pins to the core's M5 straps that cross them.
+# Straps of the memories' own, denser or offset, kept the router from the
+# pins on the memories' edges. The grid keeps no halo above and below, so
+# the core's straps run up to each memory and the rows just above it are fed
+# as well as any other.
+define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {2.0 0.0 2.0 0.0}
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
