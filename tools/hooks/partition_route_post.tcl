@@ -5,5 +5,9 @@
 # estimate that the earlier repairs used.
 repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
+# Mend the few markers that the repair's incremental routing can leave
+# beside the memories' pins
+finish_route
+
 # Check the routing after the repair, for the report that the gate reads
 drt::check_drc -output_file $::env(REPORTS_DIR)/5_route_drc.rpt
