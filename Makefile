@@ -14,7 +14,7 @@ include flow/partition/partition.mk
 -include flow/top/top.mk
 -include tools/sim*.mk
 
-.PHONY: help tools-check test signoff test-signoff test-flow test-early test-check test-cases clean
+.PHONY: help tools-check test test-function test-layout signoff test-flow test-early test-check test-cases clean
 
 # Simulation tests of tools/sim*.mk
 SIM_TESTS ?= bench bench-own test-partition test-stagger
@@ -37,9 +37,6 @@ tools-check:
 	@test -f "$(FLOW_HOME)/Makefile" || { echo "tools-check: FLOW_HOME has no flow"; exit 1; }
 	@test -f "$(SIGNOFF_SDC_HELPER)" || { echo "tools-check: no sign-off SDC helper"; exit 1; }
 	@echo "tools-check: $(TOOL_COMMANDS) found"
-
-# Lock, design and bench sign-off at every level
-test-signoff: signoff-partition-bench $(TOP_SIGNOFF_TESTS)
 
 # The flow at full size, as far as each level goes
 test-flow: gate-partition $(TOP_FLOW_TESTS)
@@ -65,7 +62,33 @@ test-cases:
 	  || { echo "test-cases: $$miss was not found missed"; exit 1; }; done
 	@echo "test-cases: the check failed the bad layout on its six targets, as it must"
 
-test: test-signoff $(SIM_TESTS) test-flow test-early test-check check-levels test-scan-partition test-scan-partition-broken test-equiv
+# Sign-off's checks of function at one level: lock, design, bench, coverage
+# and mutants
+signoff-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/$*.function -j 4
+
+# Function: sign-off's checks at both levels and the project's simulations
+test-function: signoff-function-hb_partition signoff-function-columbine_hb $(SIM_TESTS)
+
+# Layout: the flow at full size at both levels and the checks on its results
+test-layout: test-flow test-early test-check check-levels test-scan-partition \
+  test-scan-partition-broken test-equiv
+
+# What CI runs. The function checks need no layout, so they run beside it;
+# their log is printed at the end.
+test:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory test-function > build/test-function.log 2>&1 & pid=$$!; \
+	$(MAKE) --no-print-directory test-layout; layout=$$?; \
+	wait $$pid; function=$$?; \
+	echo "test: function checks, from build/test-function.log"; cat build/test-function.log; \
+	passed=0; failed=0; \
+	for status in $$function $$layout; do \
+	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; done; \
+	echo "test: function checks exit $$function, layout checks exit $$layout"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Whole sign-off of every level, rebuilt from the committed files, then the
 # project's own scripts. It runs outside CI and every part runs even when an

@@ -7,10 +7,11 @@ step by step (area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards), and only faults that could be shown with a failing case were
 reported. The plan was then fixed, and the design specification follows it.
-A second review of the fixed plan added R9.
+A second review of the fixed plan added R9. R10 was found later by the
+testbench, in the interface rather than the plan.
 
 Each finding below has a test or run that covers it. The status column says
-what has been run.
+what has been run, on the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,8 @@ what has been run.
        then LOAD_VEL then FORCE, back to back with ``in_valid`` held high,
        every flag and later displacement checked against the reference
        model).
-     - not yet run
+     - passes: the ``rebuild`` run of the testbench, in sign-off's bench
+       check at both levels
    * - R2
      - ``pp_ready`` is 1, 0, 1 in three cycles. If the port register follows
        only a registered copy of the ready, the refused beat is overwritten
@@ -51,7 +53,10 @@ what has been run.
        cycle, one stream stalled for hundreds of cycles while the other
        runs, both stalled, every beat compared with the model) and
        ``workload`` (``pass_cycles`` at full rate).
-     - not yet run
+     - passes: the ``backpressure`` and ``workload`` runs. After
+       placement the export port got a two-entry skid, so ``ex_ready``
+       reaches only the registers beside its pin. ``pp_ready`` still
+       misses setup at the top (open)
    * - R3
      - The top has about 18,000 flops against about 7,000 in each partition,
        so a single top shift group clocks about 39% of the scan flops (over
@@ -67,7 +72,8 @@ what has been run.
        on the stitched netlists (share of scan flops per group, chain
        lengths within 5%), and shift-mode timing of every crossing at SS and
        FF.
-     - not yet run
+     - passes on the top's placed netlist: 32 chains within 0.6% of their
+       mean, groups from 14.8% to 20.7% of the scan flops
    * - R4
      - HB4xp67 takes about 88 ps at SS and 45 ps at FF. Fixed chains cut for
        even slots at SS put the FF edges between 0 and 1.95 ns, and leave a
@@ -79,7 +85,9 @@ what has been run.
        spacing then a listed miss.
      - Stagger simulation in ``tests/stagger`` with delay models for SS and
        FF, and the stagger measurement on the routed layout at SS and FF.
-     - not yet run
+     - stagger simulation passes at SS and FF. On the top's clock-tree
+       database the phase detector is clocked about 400 ps after the
+       line's input, which moves the lock point (open)
    * - R5
      - ``scan_en`` falls 1 ns after the last shift edge. The later groups
        switch from their staggered clock, still low, to the aligned
@@ -95,7 +103,9 @@ what has been run.
      - The ``test_mode`` run of the top-level testbench with its ``scan_en``
        assertion, the bad-input run in ``tests/scanrule`` that must trip the
        assertion, and the duty cycle from the stagger measurement.
-     - not yet run
+     - passes: the ``testmode`` run, and the bad-input run in
+       ``tests/scanrule`` fails as it must. Pulse width in shift not yet
+       signed off at the top
    * - R6
      - The outline left out the growth from synthesis to the placed design.
        A partition of 154 x 101 um holds (8,000 + 2,770) / 15,554 = 69% at
@@ -107,7 +117,8 @@ what has been run.
        die-area goal is locked only from a placed full-size partition.
      - Floorplan and scan target check in ``flow/common`` on the first
        placed and on the routed partition and top.
-     - not yet run
+     - partition routed at 65.5% on an outline redone from its placement.
+       The top's band had to grow for routing (open, see the README)
    * - R7
      - The IR split rested on no power estimate. Macros at 138 mW, clock at
        about 70 mW and datapath at about 70 mW give about 280 mW. Scaled from
@@ -120,7 +131,9 @@ what has been run.
        2.4% at 1.0 times.
      - Sign-off's IR check at both levels and the project's shift-workload
        IR script.
-     - not yet run
+     - partition: sign-off's ir failed at 1.36%, passes by the grid's own
+       solve at 0.37% after a denser grid. Shift workload: 1.09% over
+       both levels on the top's clock-tree database. Top ir not yet run
    * - R8
      - At ``LANES = 1`` with both readies high, ``adv`` never falls and each
        partition receives two atoms per cycle for one lane. Running ``adv``
@@ -133,7 +146,7 @@ what has been run.
        written once with both halves. A pass takes 256 cycles plus latency.
      - Simulation at ``LANES = 1`` in ``tests/lanes1``, because sign-off's
        testbench run does not override parameters.
-     - not yet run
+     - passes: 9 runs at ``LANES = 1``
    * - R9
      - The stagger loop can settle at the wrong delay. The phase detector
        sees the six units' total delay only modulo the period. From the
@@ -146,4 +159,18 @@ what has been run.
        FF and 1.4T at SS). From there the only balance point is T.
      - Stagger simulation in ``tests/stagger``, locking from the start tap
        at SS and at FF.
-     - not yet run
+     - stagger simulation passes: from the start tap the loop locks at
+       both corners, and a start at the wrong end of the range fails. On
+       the layout it is open with R4's detector skew
+   * - R10
+     - Found by the testbench. The interface said that a word taken on the
+       first three clock edges of a reset is dropped. The input stage sees
+       the reset only after its two-flop synchronizer, so a CONFIG word
+       taken then still writes its entry.
+     - medium
+     - The interface now says that such words, and CONFIG words taken up
+       to 8 cycles before ``rst_n`` falls, may or may not act, and that you
+       write that configuration again after the reset.
+     - Testbench runs ``reset`` and ``mixed``, whose model treats those
+       words as undefined.
+     - passes
