@@ -14,7 +14,7 @@ include flow/partition/partition.mk
 -include flow/top/top.mk
 -include tools/sim*.mk
 
-.PHONY: help tools-check test test-function test-layout signoff test-flow test-early test-check test-cases clean
+.PHONY: help tools-check doc-images test test-function test-layout signoff test-flow test-early test-check test-cases clean
 
 # Simulation tests of tools/sim*.mk
 SIM_TESTS ?= bench bench-own test-partition test-stagger
@@ -89,6 +89,11 @@ test:
 	echo "test: function checks exit $$function, layout checks exit $$layout"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The README's picture, from the routed partition
+doc-images: $(PARTITION_BUILD)/final/$(PARTITION).gds
+	@mkdir -p doc/images
+	IMAGE_WIDTH=640 $(call def_to_image,$(PARTITION_BUILD)/final/$(PARTITION).def,doc/images/$(PARTITION).png,$(PARTITION_LEFS))
 
 # Whole sign-off of every level, rebuilt from the committed files, then the
 # project's own scripts. It runs outside CI and every part runs even when an

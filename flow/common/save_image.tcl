@@ -4,5 +4,9 @@ foreach lef $::env(IMAGE_LEFS) {
   read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-save_image -width 1600 $::env(IMAGE_OUT)
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width $::env(IMAGE_OUT)
 puts "save_image.tcl: $::env(IMAGE_OUT)"
