@@ -15,7 +15,8 @@ Run         Level         Stage reached       WNS ps    TNS ps    Hold ps  Overf
 p1          hb_partition  final (GDS)         +8.4      0         +10.9    2         0      6,894        65.6%
 p2          hb_partition  final (GDS)         -46.7     -21,639   +16.1    1         0      6,955        66.0%
 p3          hb_partition  final (GDS)         +13.9     0         +13.4    1         0      6,874        65.4%
-p4          hb_partition  final (GDS)         +8.5      0         +24.5    n/a       0      6,879        65.5%
+p4          hb_partition  final (GDS)         +8.5      0         +24.5    n/a       3      6,879        65.5%
+p5          hb_partition  final (GDS)         +13.4     0         +13.2    2         0      6,887        65.5%
 t1          columbine_hb  placement           +15.9     0         +26.8    n/a       n/a    9,970        94.4%
 ==========  ============  ==================  ========  ========  =======  ========  =====  ===========  =====
 
@@ -111,3 +112,23 @@ no halo, M6 every 2.7 um, M5 straps 0.216 um wide    0.37%      0.35%
 ==================================================  =========  =========
 
 The last grid is the one in the flow from run p5 on.
+
+Memory straps and the router (p5)
+---------------------------------
+
+The memory grid's own M5 straps, every 1.08 um over each memory, left the
+router three spacing markers at a pin of ``u_pos_z`` (p4), and straps every
+2.16 um starting 1.08 um in left 408:
+
+::
+
+  violation type: Corner Spacing
+          srcs: net:_06377_ net:VDD
+          bbox = (109.3640, 1.4640) - (109.3810, 1.4880) on Layer M4
+
+With straps over the pin column the router took the register file's edge
+pins on M4, beside the memory's own M4 supply pins. Run p5 drops the memory
+grid's straps and joins the memories to the core's M5 straps, which cross
+them every 2.7 um. It routes with no marker, closes at +13.4 ps setup and
++13.2 ps hold by the gate's extraction, and solves to 0.37% (VSS) and 0.35%
+(VDD) on the grid script above. Sign-off's own ir on p5 is in the README.
