@@ -95,8 +95,24 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set setup_text [sta::redirect_string_end]
 set unconstrained 0
-regexp {Warning: There (?:is|are) (\d+) unconstrained endpoints?} $setup_text -> unconstrained
-gate constrained [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
+set bounded 0
+if {[regexp {Warning: There (?:is|are) \d+ unconstrained endpoints?\.?\s*\n(.*)} $setup_text -> listed]} {
+  foreach endpoint [split [string trim $listed] "\n"] {
+    set endpoint [string trim $endpoint]
+    if {$endpoint eq "" || [string match "Warning*" $endpoint]} continue
+    # An asynchronous input bounded by set_max_delay has no clock, yet it is
+    # constrained, as sign-off counts it
+    sta::redirect_string_begin
+    report_checks -to [get_pins $endpoint] -path_delay max
+    set report [sta::redirect_string_end]
+    if {[string match "*max_delay*" $report]} {
+      incr bounded
+    } else {
+      incr unconstrained
+    }
+  }
+}
+gate constrained [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints, $bounded more bounded by a maximum delay"
 
 # Supply: every supply pin of every instance on a supply net
 set block [ord::get_db_block]

@@ -109,12 +109,27 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {![llength $wrong_side]}] \
   "$signal_pins signal pins, [llength $wrong_side] off their edge [lrange $wrong_side 0 5]"
 
+# The clock pin's place along its own edge: the edge's centre, unless the
+# level's targets give another place (target(clock_position), in um)
 set clock_term [$block findBTerm $target(clock_port)]
 set clock_box [lindex [[lindex [$clock_term getBPins] 0] getBoxes] 0]
-set clock_x [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
-set centre [um [expr {([$die xMin] + [$die xMax]) / 2}]]
-verdict clock_pin [expr {abs($clock_x - $centre) <= $target(clock_offset)}] \
-  [format "%s at x = %.3f um, the edge's centre at %.3f um" $target(clock_port) $clock_x $centre]
+set clock_side [side_of $clock_box]
+if {$clock_side in {W E}} {
+  set axis y
+  set clock_at [um [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]]
+  set wanted [um [expr {([$die yMin] + [$die yMax]) / 2}]]
+} else {
+  set axis x
+  set clock_at [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
+  set wanted [um [expr {([$die xMin] + [$die xMax]) / 2}]]
+}
+set wanted_text "the edge's centre"
+if {[info exists target(clock_position)]} {
+  lassign $target(clock_position) wanted wanted_text
+}
+verdict clock_pin [expr {abs($clock_at - $wanted) <= $target(clock_offset)}] \
+  [format "%s on the %s edge at %s = %.3f um, %s at %.3f um" $target(clock_port) $clock_side \
+    $axis $clock_at $wanted_text $wanted]
 
 # Macros: orientation, place inside the core, grid and overlaps
 set bad_macros {}
@@ -166,9 +181,15 @@ foreach inst $macros {
 verdict keepouts [expr {![llength $intruders]}] \
   "$target(keepout) um round each macro, [llength $intruders] cells inside [lrange $intruders 0 3]"
 
-# Routing layers: pins, supply and signal wires up to the top layer
+# Routing layers: pins and signal wires up to the top layer, supply wires up
+# to the supply's own top layer where the level has one
 set top [[ord::get_db_tech] findLayer $target(top_layer)]
 set top_level [$top getRoutingLevel]
+set supply_layer $target(top_layer)
+if {[info exists target(top_supply_layer)]} {
+  set supply_layer $target(top_supply_layer)
+}
+set supply_level [[[ord::get_db_tech] findLayer $supply_layer] getRoutingLevel]
 set high {}
 foreach layer [dict keys $pin_layers] {
   if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $top_level} {
@@ -180,7 +201,7 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $supply_level} {
         lappend high "supply:[$net getName]:[$layer getName]"
       }
     }
@@ -200,7 +221,7 @@ foreach net [$block getNets] {
   }
 }
 verdict routing_layers [expr {![llength $high]}] \
-  "up to $target(top_layer), $wired routed nets, [llength $high] above it [lrange $high 0 3]"
+  "signals up to $target(top_layer), supply up to $supply_layer, $wired routed nets, [llength $high] above them [lrange $high 0 3]"
 
 # The flow's own top routing layer, where the build passes it
 if {[info exists ::env(CHECK_ROUTING_LAYER)]} {
@@ -247,7 +268,9 @@ foreach inst [concat $scan_flops $clock_gates] {
 verdict scan_enable [expr {![llength $loose]}] \
   "[llength $scan_flops] scan flops and [llength $clock_gates] clock gates, [llength $loose] not on $target(scan_enable) [lrange $loose 0 3]"
 
-# Scan chains: trace each from its input port to its output port
+# Scan chains: trace each from its input port to its output port, unless
+# the level leaves its chains to a check that follows them through lockup
+# latches and the segments of hardened blocks (target(chains_checked_by))
 proc chain_next {net} {
   # The scan flops whose SI this net reaches and the output ports it drives,
   # through buffers and inverters
@@ -282,60 +305,66 @@ proc chain_next {net} {
   return $found
 }
 
-set lengths {}
-set in_chain {}
-set chain_faults {}
-for {set k 0} {$k < $target(chains)} {incr k} {
-  set in_port [$block findBTerm "$target(scan_in)\[$k\]"]
-  set out_name "$target(scan_out)\[$k\]"
-  if {$in_port eq "NULL" || [$in_port getNet] eq "NULL"} {
-    lappend chain_faults "$k:no input"
-    lappend lengths 0
-    continue
+if {[info exists target(chains_checked_by)]} {
+  foreach name {scan_chains chain_balance} {
+    puts [format "  left  %-22s %s" $name "traced by $target(chains_checked_by)"]
   }
-  set net [$in_port getNet]
-  set length 0
-  set last ""
-  while {1} {
-    set next [chain_next $net]
-    set flops [lsearch -all -inline -not -glob $next port:*]
-    if {[llength $flops] != 1} {
-      if {[lsearch -exact $next port:$out_name] < 0} {
-        lappend chain_faults "$k:breaks after $length with [llength $flops] next flops"
+} else {
+  set lengths {}
+  set in_chain {}
+  set chain_faults {}
+  for {set k 0} {$k < $target(chains)} {incr k} {
+    set in_port [$block findBTerm "$target(scan_in)\[$k\]"]
+    set out_name "$target(scan_out)\[$k\]"
+    if {$in_port eq "NULL" || [$in_port getNet] eq "NULL"} {
+      lappend chain_faults "$k:no input"
+      lappend lengths 0
+      continue
+    }
+    set net [$in_port getNet]
+    set length 0
+    set last ""
+    while {1} {
+      set next [chain_next $net]
+      set flops [lsearch -all -inline -not -glob $next port:*]
+      if {[llength $flops] != 1} {
+        if {[lsearch -exact $next port:$out_name] < 0} {
+          lappend chain_faults "$k:breaks after $length with [llength $flops] next flops"
+        }
+        break
       }
-      break
+      set flop [lindex $flops 0]
+      if {[dict exists $in_chain [$flop getName]]} {
+        lappend chain_faults "$k:loops at [$flop getName]"
+        break
+      }
+      dict set in_chain [$flop getName] $k
+      incr length
+      set last $flop
+      set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        lappend chain_faults "$k:[$flop getName] drives nothing"
+        break
+      }
     }
-    set flop [lindex $flops 0]
-    if {[dict exists $in_chain [$flop getName]]} {
-      lappend chain_faults "$k:loops at [$flop getName]"
-      break
+    if {$last ne "" && [scan_first_stage [$last getName]]} {
+      lappend chain_faults "$k:ends on a synchronizer's first stage [$last getName]"
     }
-    dict set in_chain [$flop getName] $k
-    incr length
-    set last $flop
-    set net [[$flop findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      lappend chain_faults "$k:[$flop getName] drives nothing"
-      break
-    }
+    lappend lengths $length
   }
-  if {$last ne "" && [scan_first_stage [$last getName]]} {
-    lappend chain_faults "$k:ends on a synchronizer's first stage [$last getName]"
-  }
-  lappend lengths $length
-}
-set chained [dict size $in_chain]
-verdict scan_chains [expr {![llength $chain_faults] && $chained == [llength $scan_flops]}] \
-  "$target(chains) chains, $chained of [llength $scan_flops] scan flops, faults: [lrange $chain_faults 0 3]"
+  set chained [dict size $in_chain]
+  verdict scan_chains [expr {![llength $chain_faults] && $chained == [llength $scan_flops]}] \
+    "$target(chains) chains, $chained of [llength $scan_flops] scan flops, faults: [lrange $chain_faults 0 3]"
 
-set mean [expr {[tcl::mathop::+ {*}$lengths] / double(max(1, [llength $lengths]))}]
-set spread 0.0
-foreach length $lengths {
-  set spread [expr {max($spread, abs($length - $mean) / max($mean, 1.0))}]
+  set mean [expr {[tcl::mathop::+ {*}$lengths] / double(max(1, [llength $lengths]))}]
+  set spread 0.0
+  foreach length $lengths {
+    set spread [expr {max($spread, abs($length - $mean) / max($mean, 1.0))}]
+  }
+  verdict chain_balance [expr {$mean > 0 && $spread <= $target(chain_spread)}] \
+    [format "lengths %s, %.1f%% from the mean at most (limit %.0f%%)" [join $lengths ,] \
+      [expr {100 * $spread}] [expr {100 * $target(chain_spread)}]]
 }
-verdict chain_balance [expr {$mean > 0 && $spread <= $target(chain_spread)}] \
-  [format "lengths %s, %.1f%% from the mean at most (limit %.0f%%)" [join $lengths ,] \
-    [expr {100 * $spread}] [expr {100 * $target(chain_spread)}]]
 
 # Shift groups: the share of scan flops that each group holds
 set groups [dict create]

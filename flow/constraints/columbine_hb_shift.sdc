@@ -29,9 +29,12 @@ source [file join [file dirname [info script]] columbine_hb_interface.sdc]
 # In shift every scan flop takes SI, every clock gate is open and the
 # partitions shift their own segments, so the functional paths, most of them
 # between groups in different slots, carry nothing. The timer still checks
-# the flops' D pins, the gates' enables and the partitions' functional pins,
-# because their timing arcs have no condition on the scan enable. Cut exactly
-# those ends, so that the chains, their crossings and the scan ports stay timed.
+# the flops' D pins, the gates' enables and the partitions' functional pins
+# with scan_en held at 1: the scan flops and clock gates also have setup and
+# hold arcs without a condition on SE, which it keeps, and the partition's
+# timing model has no scan enable at all. Its report_checks found such setup
+# and hold checks at SDFH D and ICG ENA pins in this mode. Cut exactly those
+# ends, so that the chains, their crossings and the scan ports stay timed.
 set scan_flops [get_cells -filter "ref_name =~ SDF*"]
 set clock_gates [get_cells -filter "ref_name =~ ICG*"]
 set functional_ends [get_pins {u_part*/adv u_part*/rst_n u_part*/frc_*}]

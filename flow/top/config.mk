@@ -39,10 +39,15 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ATTR_LIB) $(PARTITION_SLOW)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ATTR_LIB) $(PARTITION_FAST)
 
-# Floorplan
-export TOP_BAND_HEIGHT   = 54
+# Floorplan. The band is 88 um tall, not the 54 that the export pins need.
+# The die came out 308 um wide, not 340, and 1,200 to 2,000 nets run along
+# the band at every point. Beside a memory only the strips above and below it
+# and M6 are left: at 68 um they held 1,065 tracks against up to 1,736 nets.
+# Global routing overflowed by 275,000 tracks at 54 um and still by 3,600 at
+# 80 um, most of them beside the memories.
+export TOP_BAND_HEIGHT   = 88
 export TOP_CHANNEL_WIDTH = 4
-export TOP_HUB_WIDTH     = 20
+export TOP_HUB_COLUMN    = 6
 export TOP_HUB_PATTERN   = u_hub*
 export TOP_PORT_GAP      = 1.0
 export TOP_PORT_STRIP    = 2.4
@@ -70,7 +75,7 @@ export TOP_PARTITION_NETLIST ?= $(PROJECT_DIR)/build/hb_partition/final/hb_parti
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/stitch.tcl
 
 # Placement
-export PLACE_DENSITY = 0.68
+export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export GPL_TIMING_DRIVEN = 1
@@ -84,3 +89,7 @@ export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 export SKIP_REPORT_METRICS = 1
+
+# Routing, with a last repair on extracted wires
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/tools/hooks/top_grt_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/hooks/top_route_post.tcl

@@ -30,23 +30,58 @@ set band_top [expr {$die_height - $part_height}]
 set centre_x [expr {$die_width / 2}]
 set centre_y [expr {($band_bottom + $band_top) / 2}]
 
-# Place the partitions in mirrored pairs, port edges facing the band
-set east_x [expr {$die_width - $part_width}]
+# Place the partitions in mirrored pairs, port edges facing the band. The
+# partition's pins lie on its own M5 tracks, and mirroring about the vertical
+# axis moves them off the top's, where the router finds no access point. Move
+# the east pair west by the few nanometres that put its pins back on track.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] track_origin track_count track_step
+set pin_box [lindex [[lindex [[$part_master findMTerm clk] getMPins] 0] getGeometry] 0]
+set pin_local [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set east_dbu [expr {[$die xMax] - [$part_master getWidth]}]
+set east_dbu [expr {$east_dbu - ($east_dbu + [$part_master getWidth] - $pin_local - $track_origin) % $track_step}]
+set east_x [expr {double($east_dbu) / $unit}]
 place_macro -macro_name u_part0 -location [list 0 0] -orientation R0 -exact
 place_macro -macro_name u_part1 -location [list $east_x 0] -orientation MY -exact
 place_macro -macro_name u_part2 -location [list 0 $band_top] -orientation MX -exact
 place_macro -macro_name u_part3 -location [list $east_x $band_top] -orientation R180 -exact
 
-# Place the attribute memories either side of the hub, pins facing outwards
+# Place the attribute memories side by side in the west half, between the x
+# and z slices of the west partitions' pins, with their pins facing each other
+# across a narrow channel. The force and position bits of a slice have
+# pipelines of several registers between their pins above and below it, and
+# a memory over a slice leaves them only the strips beside it. East of the hub
+# a memory stood in the export stream's way as well: at its span about 1,700
+# nets ran along the band against 1,065 tracks, and global routing overflowed.
+# Facing pins let the shared write data and address run straight from one
+# memory to the other, with the read multiplexer between them.
+proc slice_extent {partition axis} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $partition]
+  set xs {}
+  foreach bus {frc_data upd_pos} {
+    foreach lane {0 1} {
+      for {set bit 0} {$bit < 32} {incr bit} {
+        set iterm [$inst findITerm "$bus\[[expr {96 * $lane + 32 * $axis + $bit}]\]"]
+        lassign [$iterm getAvgXY] found x y
+        lappend xs [expr {double($x) / [$block getDefUnits]}]
+      }
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
 set ram_master [[$block findInst [lindex $memories 0]] getMaster]
 set ram_width [expr {double([$ram_master getWidth]) / $unit}]
 set ram_height [expr {double([$ram_master getHeight]) / $unit}]
-set hub_half [expr {$::env(TOP_HUB_WIDTH) / 2.0}]
 set ram_y [expr {$centre_y - $ram_height / 2}]
-set ram_west [expr {$centre_x - $hub_half - $ram_width}]
-set ram_east [expr {$centre_x + $hub_half}]
-place_macro -macro_name [lindex $memories 0] -location [list $ram_west $ram_y] -orientation R0
-place_macro -macro_name [lindex $memories 1] -location [list $ram_east $ram_y] -orientation MY
+set ram_clear [expr {[lindex $::env(MACRO_PLACE_HALO) 0] + 0.5}]
+set ram_first [expr {[lindex [slice_extent u_part0 0] 1] + $ram_clear}]
+set ram_second [expr {[lindex [slice_extent u_part0 2] 0] - $ram_clear - $ram_width}]
+if {$ram_second - $ram_first < $ram_width + 4} {
+  utl::error FLW 905 "the memories need [expr {2 * $ram_width + 4}] um between the x and z slices"
+}
+place_macro -macro_name [lindex $memories 0] -location [list $ram_first $ram_y] -orientation MY
+place_macro -macro_name [lindex $memories 1] -location [list $ram_second $ram_y] -orientation R0
 
 foreach name [concat $partitions $memories] {
   set inst [$block findInst $name]
@@ -71,8 +106,9 @@ foreach row [$block getRows] {
 }
 puts "Rows: removed $removed outside the band, [llength [$block getRows]] left"
 
-# Keep the clock hub between the memories at the centre of the band, clear of
-# the rows above and below them, which the port registers use
+# Keep the clock hub in a narrow column at the centre of the band, as tall as
+# the memories. Its cells take little room, and the band around it holds the
+# memories' read multiplexer and the z slices' pipelines.
 set hub_cells [lmap inst [$block getInsts] {
   if {![string match $::env(TOP_HUB_PATTERN) [$inst getName]]} continue
   set inst
@@ -81,8 +117,9 @@ if {![llength $hub_cells]} {
   utl::error FLW 904 "no cell matches $::env(TOP_HUB_PATTERN), so the clock hub cannot be placed"
 }
 set ram_y [expr {double([[[$block findInst [lindex $memories 0]] getBBox] yMin]) / $unit}]
-set hub_box [list [expr {$centre_x - $hub_half}] $ram_y \
-  [expr {$centre_x + $hub_half}] [expr {$ram_y + $ram_height}]]
+set column_half [expr {$::env(TOP_HUB_COLUMN) / 2.0}]
+set hub_box [list [expr {$centre_x - $column_half}] $ram_y \
+  [expr {$centre_x + $column_half}] [expr {$ram_y + $ram_height}]]
 set region [odb::dbRegion_create $block hub]
 odb::dbBox_create $region {*}[lmap value $hub_box { expr {round($value * $unit)} }]
 set group [odb::dbGroup_create $region hub]

@@ -216,3 +216,6 @@ foreach name $port_registers {
   puts $record $name
 }
 close $record
+
+# Join the lockup latches' supply pins, which were made after the grid
+global_connect

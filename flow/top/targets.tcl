@@ -1,34 +1,42 @@
 # Columbine-HB top floorplan and scan targets
 
 # Utilisation of the core by cells, taps and macros, in percent. The four
-# partitions and two memories take about 82% of the die, and the band holds
-# the top's own cells, so the figure lies far above a partition's.
-set target(utilisation) 95
-set target(utilisation,placed) {93 96}
-set target(utilisation,routed) {94 97}
+# partitions and two memories take 72% of the 308.3 x 288.9 um die, and the
+# 88 um band adds the top's own cells at about half of its free rows, so the
+# figure lies far above a partition's.
+set target(utilisation) 86
+set target(utilisation,placed) {83 87}
+set target(utilisation,routed) {85 89}
 
 # Force bus south, pair-pipeline stream north, export stream east, clocks,
-# reset and test west
+# reset and test west, with clk on the band's centre line
 set target(pin_sides) {in_* S pp_* N ex_* E * W}
 set target(clock_port) clk
 set target(clock_offset) 1.0
+set south_row [[[ord::get_db_block] findInst u_part0] getBBox]
+set north_row [[[ord::get_db_block] findInst u_part2] getBBox]
+set target(clock_position) [list \
+  [expr {([$south_row yMax] + [$north_row yMin]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}] \
+  "the band's centre line"]
 
 # Four partitions and two attribute memories, 1 um kept free round each
 set target(macros) 6
 set target(macro_orientations) {R0 MY MX R180}
 set target(keepout) 1.0
 
-# Wires up to M9, which the supply mesh reaches. The check takes one top
-# layer for signal and supply wires alike, so it does not hold signals to M7
-# here; the flow's routing layers and sign-off's routing check do.
-set target(top_layer) M9
+# Signals up to M7, supply up to M9, which the mesh reaches
+set target(top_layer) M7
+set target(top_supply_layer) M9
 
-# 32 chains on scan_en, within 5% of their mean length
+# 32 chains on scan_en, within 5% of their mean length. The chains pass
+# lockup latches and the partitions' segments, so they are traced on the
+# final netlists of both levels by the scan chain check, not here.
 set target(scan_enable) scan_en
 set target(scan_in) scan_in
 set target(scan_out) scan_out
 set target(chains) 32
 set target(chain_spread) 0.05
+set target(chains_checked_by) "the scan chain check of the final netlists (make check-chains)"
 
 # Six shift groups, none over a quarter of the scan flops. The partitions'
 # flops are counted from their own netlist.

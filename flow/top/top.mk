@@ -24,6 +24,8 @@ TOP_PARTITION_NETLIST ?= build/$(PARTITION)/final/$(PARTITION).v
 TOP_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(TOP_CONFIG))
 TOP_MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
 TOP_SLOW_LIBS = $(call asap7_ss_libs,$(TOP_VT)) $(TOP_MACRO_LIBS) $(TOP_PARTITION_SLOW)
+TOP_FAST_LIBS = $(call asap7_corner_libs,fast,$(TOP_VT)) $(TOP_MACRO_LIBS) $(TOP_PARTITION_VIEWS)/$(PARTITION)_fast.lib
+TOP_TOP_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(TOP_CONFIG))
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(TOP_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TOP_PARTITION_VIEWS)/$(PARTITION).lef
@@ -36,9 +38,11 @@ TOP_FLOOR_HOOKS := $(TOP_CONFIG) flow/top/outline.tcl flow/top/floorplan.tcl flo
   flow/top/pins.tcl flow/common/scan_swap.tcl
 TOP_PLACE_HOOKS := $(TOP_CONFIG) flow/top/stitch.tcl flow/top/repair.tcl flow/common/scan_stitch.tcl $(TOP_PARTITION_NETLIST)
 TOP_CTS_HOOKS := $(TOP_CONFIG) flow/top/cts.tcl
+TOP_GRT_HOOKS := $(TOP_CONFIG) tools/hooks/top_grt_pre.tcl
+TOP_ROUTE_HOOKS := $(TOP_CONFIG) tools/hooks/top_route_post.tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top check-top early-top \
-  early-top-synth image-top signoff-top-design
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gate-top check-top \
+  early-top early-top-synth image-top signoff-top-design
 
 # Synthesis, with the partitions and memories as their Liberty cells
 $(eval $(call content_stamp,$(TOP_STAMPS)/synth.sum,$(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC_FILES) $(TOP_PARTITION_SLOW),$(TOP_VT) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_DEFINES)))
@@ -89,7 +93,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sum
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
 # Global route
-$(eval $(call content_stamp,$(TOP_STAMPS)/grt.sum,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/grt.sum,$(TOP_RESULTS)/4_cts.odb $(TOP_GRT_HOOKS)))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sum
 	@echo "global route: $(TOP)"
@@ -98,8 +102,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sum
 
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 
-# Detailed route and fill
-$(eval $(call content_stamp,$(TOP_STAMPS)/route.sum,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG)))
+# Detailed route and fill, with a last repair on extracted wires
+$(eval $(call content_stamp,$(TOP_STAMPS)/route.sum,$(TOP_RESULTS)/5_1_grt.odb $(TOP_ROUTE_HOOKS)))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sum
 	@echo "detailed route: $(TOP)"
@@ -109,9 +113,34 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sum
 
 route-top: $(TOP_RESULTS)/5_route.odb
 
+# Final database, parasitics, netlist without taps and fill, and the GDS
+# merged with the partition's and the kit's
+$(eval $(call content_stamp,$(TOP_STAMPS)/final.sum,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(PARTITION_BUILD)/final/$(PARTITION).gds))
+
+$(TOP_BUILD)/final/$(TOP).gds: $(TOP_STAMPS)/final.sum
+	@echo "final: $(TOP)"
+	$(top_flow) do-finish do-gds
+	@mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.def $(@D)/$(TOP).def
+	cp $(TOP_RESULTS)/6_final.v $(@D)/$(TOP).v
+	cp $(TOP_RESULTS)/6_final.spef $(@D)/$(TOP).spef
+	cp $(TOP_RESULTS)/6_final.gds $@
+	$(call stage_report,$(TOP_RESULTS)/6_final.odb,$(@D),final,$(TOP_SLOW_LIBS))
+	$(call top_image,$(@D)/$(TOP).def,$(@D)/$(TOP))
+
+final-top: $(TOP_BUILD)/final/$(TOP).gds
+
+# The flow's result: constraints, supply, routing, router violations and slack
+gate-top: $(TOP_RESULTS)/5_route.odb
+	GATE_NAME=$(TOP) GATE_ODB=$(abspath $<) GATE_PENDING=signoff/pending \
+	GATE_SLOW_LIBS="$(TOP_SLOW_LIBS)" GATE_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	GATE_DRC=$(abspath $(TOP_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt) \
+	  $(pnr_script) flow/common/check_flow.tcl
+
 # Floorplan and scan targets on the placed and the routed layout, and the
 # bumps of the sign-off configuration against the layout's M9 straps
-top_check = CHECK_PARTITION_NETLIST=$(abspath $(TOP_PARTITION_NETLIST)) $(call check_targets,$(1),flow/top/targets.tcl,$(2))
+top_check = CHECK_PARTITION_NETLIST=$(abspath $(TOP_PARTITION_NETLIST)) \
+  $(call check_targets,$(1),flow/top/targets.tcl,$(2),$(TOP_LEFS),$(TOP_TOP_LAYER))
 
 check-top: $(TOP_RESULTS)/3_place.odb
 	$(call top_check,$(TOP_RESULTS)/3_place.odb,placed)
@@ -139,7 +168,7 @@ early-top-synth: $(TOP_SYNTH)/$(TOP).v
 signoff-top-design:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design --out build/signoff/$(TOP).design -j $(THREADS)
 
-# Pictures of the placed and the routed layout, without the supply mesh
+# Pictures of the placed, routed and final layout, without the supply mesh
 top_image = IMAGE_DEF=$(abspath $(1)) IMAGE_OUT=$(abspath $(2)) IMAGE_LEFS="$(abspath $(TOP_LEFS))" \
   $(view_script) flow/top/picture.tcl
 
@@ -147,8 +176,10 @@ image-top: $(TOP_RESULTS)/3_place.odb
 	$(call top_image,$(TOP_BUILD)/place/$(TOP).def,$(TOP_BUILD)/place/$(TOP))
 	@if [ -f $(TOP_BUILD)/route/$(TOP).def ]; then \
 	  $(call top_image,$(TOP_BUILD)/route/$(TOP).def,$(TOP_BUILD)/route/$(TOP)); fi
+	@if [ -f $(TOP_BUILD)/final/$(TOP).def ]; then \
+	  $(call top_image,$(TOP_BUILD)/final/$(TOP).def,$(TOP_BUILD)/final/$(TOP)); fi
 
 TOP_SIGNOFF_TESTS := signoff-top-design
-TOP_FLOW_TESTS := route-top
+TOP_FLOW_TESTS := gate-top
 TOP_EARLY_TESTS := early-top
 TOP_CHECK_TESTS := check-top
