@@ -1,0 +1,8 @@
+# Columbine-HB top after detailed routing
+
+# Repair setup and hold again on extracted wires. The band's long routes
+# differ most from the placement estimate that the clock tree step repaired on.
+repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Check the routing after the repair, for the report that the gate reads
+drt::check_drc -output_file $::env(REPORTS_DIR)/5_route_drc.rpt
