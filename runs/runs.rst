@@ -132,3 +132,27 @@ grid's straps and joins the memories to the core's M5 straps, which cross
 them every 2.7 um. It routes with no marker, closes at +13.4 ps setup and
 +13.2 ps hold by the gate's extraction, and solves to 0.37% (VSS) and 0.35%
 (VDD) on the grid script above. Sign-off's own ir on p5 is in the README.
+
+Sign-off of p5
+--------------
+
+A whole sign-off run on p5 (`signoff run signoff/hb_partition.toml
+--record`, 34 minutes at four threads) gave SIGNOFF PASS, with 27 checks
+passed and frozen, antenna, rebuilt, levels, goals, faults and record not
+applicable. Its figures are recorded in ``runs/signoff.csv``.
+
+==========================  ===========  ===========
+Figure                      p3           p5
+==========================  ===========  ===========
+setup slack                 +20.4 ps     +13.1 ps
+hold slack                  +12.8 ps     +12.5 ps
+static drop                 1.42%        0.38%
+power (workload, TT)        121.5 mW     121.9 mW
+utilisation                 65.4%        65.5%
+placed cells                46,247       46,524
+==========================  ===========  ===========
+
+::
+
+  PASS  ir           2 of 2 items passed, 1901 s
+  SIGNOFF PASS hb_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
