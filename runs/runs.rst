@@ -17,10 +17,17 @@ p2          hb_partition  final (GDS)         -46.7     -21,639   +16.1    1    
 p3          hb_partition  final (GDS)         +13.9     0         +13.4    1         0      6,874        65.4%
 p4          hb_partition  final (GDS)         +8.5      0         +24.5    n/a       3      6,879        65.5%
 p5          hb_partition  final (GDS)         +13.4     0         +13.2    2         0      6,887        65.5%
-t1          columbine_hb  placement           +15.9     0         +26.8    n/a       n/a    9,970        94.4%
+t1          columbine_hb  placement           +18.8     0         +18.7    n/a       n/a    9,979        74%
+t2          columbine_hb  clock tree          -196.5    -5,748    +10.2    n/a       n/a    10,807       80%
+t3          columbine_hb  placement           -268.3    -235,070  +17.4    n/a       n/a    10,374       n/a
+t4          columbine_hb  global route        n/a       n/a       n/a      275,000   n/a    n/a          n/a
+t5          columbine_hb  global route        n/a       n/a       n/a      3,600     n/a    n/a          n/a
+t6          columbine_hb  global route        -119.4    -119,160  +15.4    33        n/a    12,794       n/a
+t7          columbine_hb  clock tree          -119.0    -202,158  +9.0     36        n/a    12,020       n/a
 ==========  ============  ==================  ========  ========  =======  ========  =====  ===========  =====
 
-The top's utilisation counts the four partitions as macros over its core.
+The top's utilisation is that of the band's rows by its own cells, where it
+was read. Top runs before t4 used the planned band of 54 um.
 
 Records: `p1 and p2: the first partition layouts`_ below and the files
 named in each row's record.
@@ -156,3 +163,42 @@ placed cells                46,247       46,524
 
   PASS  ir           2 of 2 items passed, 1901 s
   SIGNOFF PASS hb_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top: ready paths and the band (t1 to t7)
+--------------------------------------------
+
+The first complete top run (t1) met setup at placement on the planned
+floorplan. After the clock tree (t2) the stream readies missed by up to 196
+ps into the clock-gate enables of the port registers, which are due a
+subtree's insertion delay before the flops' edge. The port registers were
+moved to plain enables (t3), and ex_ready then missed by 268 ps at
+placement: it drove the load of the mid-band export stage as well as the
+port register, through nine levels of buffers across the band. The export
+port got a two-entry skid, after which ex_ready met at placement with
++12 ps. pp_ready still misses, because synthesis merged its hold mux into
+the 5:1 read mux of the output buffer (OA332, INV, AO21 after the enable,
+about 120 ps) and the port registers' clock arrives about 93 ps before the
+mean that the port budget counts from.
+
+Global routing of the planned band failed (t4): the die is 308 um wide
+against the planned 340, the band held its cells at 80% after the tree, and
+only about 1,065 horizontal tracks remain at a memory's x-span against
+1,600 to 1,900 nets running along the band. Wider bands, the data pins over
+the partition slices that they feed, and the memories between the west
+partitions' slices brought the overflow down:
+
+==========  ==================
+Band        Overflow (tracks)
+==========  ==================
+54 um       275,000
+68 um       61,000
+76 um       8,400
+80 um       3,600
+84 um       33
+88 um       36
+==========  ==================
+
+At 84 um global routing finished (t6), but detailed routing stopped at
+once with DRT-0073. At 88 um (t7) global routing stops with GRT-0116 on 36
+tracks of overflow. The die of t7 is 308.3 x 288.9 um (1.07:1). The top has
+not been routed, and no sign-off run has judged it beyond the early checks.
