@@ -14,25 +14,26 @@ What you receive
 ----------------
 
 The repository's Makefile builds the hand-off views from a clean checkout.
-None of them has been built yet. The README and ``runs/`` record what has
-been built and signed off.
+The partition's views are built and signed off. The top's are not, because
+the top does not yet route. The README and ``runs/`` record what has been
+built and signed off.
 
-=======================  ===============================================  ===================
+=======================  ===============================================  ======================
 Deliverable              Contents                                         Status
-=======================  ===============================================  ===================
-GDS                      the block with both partition levels and all     not yet delivered
-                         macros merged
+=======================  ===============================================  ======================
+GDS                      the block with both partition levels and all     partition only
+                         macros merged                                    (``make final-partition``)
 top netlist              gate-level ``columbine_hb`` with the partitions  not yet delivered
                          as instances of ``hb_partition``
-partition abstracts      LEF and Liberty timing models of                 not yet delivered
-                         ``hb_partition`` at SS and FF
+partition abstracts      LEF and Liberty timing models of                 built by
+                         ``hb_partition`` at SS and FF                    ``make abstract-partition``
 block views              LEF, Liberty at SS and FF, and SPEF of           not yet delivered
                          ``columbine_hb``
-constraints              SDC for the func, shift and capture modes at     not yet delivered
-                         both levels, at SS and FF
-IR reports               static IR drop of both levels for the integrate  not yet delivered
-                         and the shift workloads
-=======================  ===============================================  ===================
+constraints              SDC for the func, shift and capture modes at     in ``flow/constraints/``;
+                         both levels, at SS and FF                        the shift taps are estimates
+IR reports               static IR drop of both levels for the integrate  partition only (0.38%),
+                         and the shift workloads                          from its sign-off run
+=======================  ===============================================  ======================
 
 The constraints of shift mode set the stagger tap by case analysis to the
 value that the loop locks to at each corner. Use them as delivered, because
