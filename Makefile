@@ -38,6 +38,12 @@ tools-check:
 	@test -f "$(SIGNOFF_SDC_HELPER)" || { echo "tools-check: no sign-off SDC helper"; exit 1; }
 	@echo "tools-check: $(TOOL_COMMANDS) found"
 
+# The partition's views and final netlist, which the top's stages read, come
+# with the partition's abstract and final stages
+$(addprefix $(PARTITION_ABSTRACT)/$(PARTITION),.lef _slow.lib _typical.lib _fast.lib): \
+  $(PARTITION_ABSTRACT)/final.done ;
+$(PARTITION_BUILD)/final/$(PARTITION).v: $(PARTITION_BUILD)/final/$(PARTITION).gds ;
+
 # The top's flow gate after the clock tree. Global routing of the top does
 # not yet finish, so CI takes the top as far as the clock tree and judges it
 # there.
@@ -47,7 +53,7 @@ gate-top-cts: $(TOP_RESULTS)/4_cts.odb
 	  $(pnr_script) flow/common/check_flow.tcl
 
 # The flow at full size, as far as each level goes
-test-flow: gate-partition gate-top-cts
+test-flow: gate-partition abstract-partition gate-top-cts
 
 # Early sign-off at every level
 test-early: early-partition $(TOP_EARLY_TESTS)
