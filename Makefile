@@ -14,7 +14,7 @@ include flow/partition/partition.mk
 -include flow/top/top.mk
 -include tools/sim*.mk
 
-.PHONY: help tools-check doc-images gate-top-cts test test-function test-layout signoff test-flow test-early test-check test-cases clean
+.PHONY: help tools-check doc-images test test-function test-layout signoff test-flow test-early test-check test-cases clean
 
 # Simulation tests of tools/sim*.mk
 SIM_TESTS ?= bench bench-own test-partition test-stagger
@@ -44,16 +44,8 @@ $(addprefix $(PARTITION_ABSTRACT)/$(PARTITION),.lef _slow.lib _typical.lib _fast
   $(PARTITION_ABSTRACT)/final.done ;
 $(PARTITION_BUILD)/final/$(PARTITION).v: $(PARTITION_BUILD)/final/$(PARTITION).gds ;
 
-# The top's flow gate after the clock tree. Global routing of the top does
-# not yet finish, so CI takes the top as far as the clock tree and judges it
-# there.
-gate-top-cts: $(TOP_RESULTS)/4_cts.odb
-	GATE_NAME=$(TOP) GATE_ODB=$(abspath $<) GATE_PENDING=signoff/pending \
-	GATE_SLOW_LIBS="$(TOP_SLOW_LIBS)" GATE_FAST_LIBS="$(TOP_FAST_LIBS)" GATE_DRC=not-routed \
-	  $(pnr_script) flow/common/check_flow.tcl
-
 # The flow at full size, as far as each level goes
-test-flow: gate-partition abstract-partition gate-top-cts
+test-flow: gate-partition abstract-partition gate-top final-top
 
 # Early sign-off at every level
 test-early: early-partition $(TOP_EARLY_TESTS)

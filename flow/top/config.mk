@@ -33,6 +33,7 @@ ATTR_LIB       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export ADDITIONAL_LEFS = $(ATTR_LEF) $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(ATTR_LIB) $(PARTITION_SLOW)
 export ADDITIONAL_GDS  = $(wildcard $(PARTITION_GDS))
+export GDS_ALLOW_EMPTY = fake.*
 
 # Timing corners, slow for setup and fast for hold
 export CORNERS         = slow fast
@@ -90,6 +91,10 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 export SKIP_REPORT_METRICS = 1
 
-# Routing, with a last repair on extracted wires
+# Routing, with a last repair on extracted wires. Global routing goes on with
+# the few tracks of overflow that stay in the stream pins' routing cells at
+# the die's edge, one track each, and leaves them to detailed routing; its log
+# gives the count.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/tools/hooks/top_grt_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/hooks/top_route_post.tcl
