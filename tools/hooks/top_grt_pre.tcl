@@ -12,8 +12,3 @@ set_signoff_parts -noise_cures 0
 foreach layer {M2 M4 M6} {
   set_global_routing_layer_adjustment $layer 0.2
 }
-
-# Reserve a tenth of M7. Over the partitions it carries only the straight
-# wires of the stream pins between the top's straps, and at a quarter the
-# pins' own routing cells at the die's edge ran out, one track each.
-set_global_routing_layer_adjustment M7 0.1
