@@ -96,10 +96,12 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The README's picture, from the routed partition
-doc-images: $(PARTITION_BUILD)/final/$(PARTITION).gds
-	@mkdir -p doc/images
+# The README's pictures, from the routed partition and the routed top
+doc-images: $(PARTITION_BUILD)/final/$(PARTITION).gds $(TOP_BUILD)/final/$(TOP).gds
+	@mkdir -p doc/images build/doc
 	IMAGE_WIDTH=640 $(call def_to_image,$(PARTITION_BUILD)/final/$(PARTITION).def,doc/images/$(PARTITION).png,$(PARTITION_LEFS))
+	IMAGE_WIDTH=640 $(call top_image,$(TOP_BUILD)/final/$(TOP).def,build/doc/$(TOP))
+	cp build/doc/$(TOP).png doc/images/$(TOP).png
 
 # Whole sign-off of every level, rebuilt from the committed files, then the
 # project's own scripts. It runs outside CI and every part runs even when an

@@ -24,6 +24,7 @@ t4          columbine_hb  global route        n/a       n/a       n/a      275,0
 t5          columbine_hb  global route        n/a       n/a       n/a      3,600     n/a    n/a          n/a
 t6          columbine_hb  global route        -119.4    -119,160  +15.4    33        n/a    12,794       n/a
 t7          columbine_hb  clock tree          -119.0    -202,158  +9.0     36        n/a    12,020       n/a
+t8          columbine_hb  final (GDS)         -68.9     n/a       +5.6     35        0      13,100       86.8%
 ==========  ============  ==================  ========  ========  =======  ========  =====  ===========  =====
 
 The top's utilisation is that of the band's rows by its own cells, where it
@@ -199,6 +200,18 @@ Band        Overflow (tracks)
 ==========  ==================
 
 At 84 um global routing finished (t6), but detailed routing stopped at
-once with DRT-0073. At 88 um (t7) global routing stops with GRT-0116 on 36
-tracks of overflow. The die of t7 is 308.3 x 288.9 um (1.07:1). The top has
-not been routed, and no sign-off run has judged it beyond the early checks.
+once with DRT-0073. At 88 um (t7) global routing stopped with GRT-0116 on 36
+tracks of overflow, all in the stream pins' routing cells at the die's edge,
+one track each. Run t8 lets global routing finish with that overflow and
+leaves it to the detailed router, which routes the top with no violation.
+The flow gate reads, with extracted wires:
+
+::
+
+  ok       drc            0 router violations
+  pending  setup          worst setup slack -68.9 ps (extracted) (listed as columbine_hb-flow-setup)
+  ok       hold           worst hold slack 5.6 ps (extracted)
+
+The die of t8 is 308.3 x 288.9 um (1.07:1). Setup slack and cell area in
+the t8 row are the gate's; the flow's own report after routing read
+-120.0 ps on its estimate. No whole sign-off run has judged the top.

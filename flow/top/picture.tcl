@@ -12,7 +12,11 @@ foreach option {Layers/M7 Layers/M8 Layers/M9 Layers/V7 Layers/V8 Nets/Power Net
 }
 
 # Draw the die, then the band at a larger scale
-save_image -width 1600 {*}$hidden $::env(IMAGE_OUT).png
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width {*}$hidden $::env(IMAGE_OUT).png
 set block [ord::get_db_block]
 set unit [$block getDefUnits]
 set band [[$block findInst u_part0] getBBox]

@@ -10,25 +10,25 @@ ASAP7 for 1.35 GHz (740 ps) at the slow corner, as four hardened partitions
 (`columbine_hb`: input stage, attribute and scale tables, output buffer and
 the clock hub with its delay-locked shift stagger).
 
-![The routed partition, run p5](doc/images/hb_partition.png)
+![The routed top with its four partitions, run t8](doc/images/columbine_hb.png)
 
 **Status: not signed off.** The partition gives SIGNOFF PASS (run p5). The
-top has been placed and its clock tree built, but it does not yet route, and
-no whole sign-off run has judged it. Partition figures come from the layout
-of commit 97fda5d, top figures from run t7 on the files of commit e5a2dd2,
-and bench figures from commit a396ab2. Runs are described in
-`runs/runs.rst`.
+top is routed with no router violation (run t8), but it misses setup by 69
+ps and no whole sign-off run has judged it. Partition figures come from the
+layout of commit 97fda5d, top figures from run t8 on the files of commit
+0d45fd0, and bench figures from commit a396ab2. Runs are described in
+`runs/runs.rst`; the partition's picture is `doc/images/hb_partition.png`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 740.7 ps at SS, every mode | partition +13.1 ps (sign-off, func, shift, capture, SS and FF); top -119.0 ps after the clock tree, estimated wires | p5, t7 |
-| Hold | every mode, SS and FF | partition +12.5 ps (sign-off); top +9.0 ps after the clock tree | p5, t7 |
+| Clock, setup | 740.7 ps at SS, every mode | partition +13.1 ps (sign-off, func, shift, capture, SS and FF); top -68.9 ps routed, extracted, by the flow gate | p5, t8 |
+| Hold | every mode, SS and FF | partition +12.5 ps (sign-off); top +5.6 ps routed, by the flow gate | p5, t8 |
 | Latency | at most 16 cycles | 13 cycles | bench `workload` |
 | Pass | at most 144 cycles | 140 cycles | bench `workload` |
 | Partition utilisation | 66% | 65.5% | p5 |
-| Outline | about 1.25:1, channels at most 10 um | 308.3 x 288.9 um, 1.07:1, channels 4.05 um | t7 |
+| Outline | about 1.25:1, channels at most 10 um | 308.3 x 288.9 um, 1.07:1, channels 4.05 um | t8 |
 | SLVT | at most 28% of cells | 0% at both levels | check-slvt |
 | Hold buffers | under 7% of cell area | partition 3.5%; all levels 4.2% on the top's clock-tree database with an earlier partition | check-hold |
 | Scan chains | within 5%, no group over 25% | partition 6 x 1,041 (0%); top 32 chains within 0.6%, groups 14.8% to 20.7% | check-chains |
@@ -36,7 +36,7 @@ and bench figures from commit a396ab2. Runs are described in
 | Static IR, partition | 0.5% | 0.38% | p5 |
 | Static IR, top | 1.9% | not run | |
 | Shift-workload IR | 3% at 1.25 x, both levels | 1.09% (clock-tree database) | shift IR script |
-| Cells | about 70,000 a partition, 30,000 top | partition 40,404 synthesized, 46,524 placed; top 51,185 synthesized, 72,070 after the tree | p5, t7 |
+| Cells | about 70,000 a partition, 30,000 top | partition 40,404 synthesized, 46,524 placed; top 51,185 synthesized, 83,778 routed | p5, t8 |
 | Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 20/20; partition 30/30 and 18/20 | sign-off function checks |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off function checks |
 
@@ -61,17 +61,17 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top does not route: global routing leaves 33 to 36 tracks of
-  overflow with the band widened from the planned 54 um to 88 um, which
-  also puts the outline at 1.07:1 instead of 1.25:1. CI takes the top as far
-  as its clock tree.
-- Top setup misses by 119 ps on `pp_ready`. The export port was fixed by a
+- The top's band had to grow from the planned 54 um to 88 um before the
+  top would route, which puts the outline at 1.07:1 instead of 1.25:1.
+  Global routing still leaves 35 to 38 tracks of overflow at the die's edge,
+  which the detailed router clears.
+- Top setup misses by 69 ps on `pp_ready`. The export port was fixed by a
   two-entry skid, and the same change is planned for the pair-pipeline port.
 - The stagger's phase detector is clocked about 400 ps after the delay
   line's input in the top's clock tree, which moves the lock point. Its
   clock must come from the line's input.
 - Flat timing of the top misses func setup and shift hold at the scan
-  inputs, on placement-estimated wires.
+  inputs, measured on placement-estimated wires before the top routed.
 - No whole sign-off run has judged the top, so its IR, power, DRC and LVS
   are not known.
 
@@ -82,12 +82,12 @@ RTL.
 
 `make test` is the test command. It runs what CI runs, in two halves side
 by side: sign-off's lock, design, bench, coverage and mutant checks at both
-levels with the project's own simulations, and the flow at full size (the
-partition through detailed routing, the top through its clock tree) with
-the flow gate, the early sign-off of each level's constraints, the
+levels with the project's own simulations, and the flow at full size
+(both levels through detailed routing, and the top's GDS) with the flow
+gate of each level, the early sign-off of each level's constraints, the
 floorplan and scan target checks, the SLVT, hold-buffer and chain checks,
-the shift simulation through every chain and the equivalence of the
-partition's last netlist with its RTL. `.ci/run` installs the Debian
+the shift simulation through the partition's chains and the equivalence of
+each level's last netlist with its RTL. `.ci/run` installs the Debian
 packages it needs and calls it. A run takes about an hour.
 
 `make signoff` rebuilds every level and runs the whole sign-off and the
