@@ -40,10 +40,13 @@ def main():
 
     misses = 0
 
-    def verdict(name, hold, area, text):
+    def verdict(name, hold, area, text, judged=True):
         nonlocal misses
         share = 100.0 * hold / area if area else 100.0
         ok = area > 0 and share < args.target
+        if not judged:
+            print(f"  level {name:<15} {hold:.1f} of {area:.1f} um2, {share:.2f}%{text}")
+            return
         misses += not ok
         print(f"  {'ok  ' if ok else 'miss'}  {name:<15} {hold:.1f} of {area:.1f} um2, {share:.2f}% "
               f"(target under {args.target:g}%){text}")
@@ -77,7 +80,9 @@ def main():
             print(f"  note  {level.name:<15} buffers, inverters and delay cells not in {synth_path}: "
                   f"{len(added)}, {added_area:.1f} um2 ({100.0 * added_area / area if area else 0:.2f}%), "
                   f"hold buffers among them {sum(1 for inst in added if HOLD_NAME.match(inst))}")
-        verdict(level.name, hold_area, area, "")
+        # The target holds for the design as a whole, all levels together, so
+        # a level's own share is shown and judged only when it is the whole
+        verdict(level.name, hold_area, area, "", judged=len(levels) == 1)
         total_hold += counts[level.name] * hold_area
         total_area += counts[level.name] * area
 
