@@ -30,8 +30,8 @@ layout of commit 97fda5d, top figures from run t8 on the files of commit
 | Partition utilisation | 66% | 65.5% | p5 |
 | Outline | about 1.25:1, channels at most 10 um | 308.3 x 288.9 um, 1.07:1, channels 4.05 um | t8 |
 | SLVT | at most 28% of cells | 0% at both levels | check-slvt |
-| Hold buffers | under 7% of cell area | partition 3.5%; all levels 4.2% on the top's clock-tree database with an earlier partition | check-hold |
-| Scan chains | within 5%, no group over 25% | partition 6 x 1,041 (0%); top 32 chains within 0.6%, groups 14.8% to 20.7% | check-chains |
+| Hold buffers | under 7% of cell area, all levels together | 5.82% over all levels (partition 3.5%, top 10.6% of its own area) | check-hold, CI run of commit 0d45fd0 |
+| Scan chains | within 5%, no group over 25% | partition 6 x 1,041 (0%); top 32 chains within 2.95%, groups 14.4% to 22.6%, 24 lockup latches | check-chains, CI run of commit 0d45fd0 |
 | Stagger slots | k T/6 within 83 ps, high time 45 to 55% | simulation at most 10.1 ps, 50%; on the top's clock tree 87.1 ps at SS and the detector's clock 400 ps late | test-stagger, stagger script |
 | Static IR, partition | 0.5% | 0.38% | p5 |
 | Static IR, top | 1.9% | not run | |
@@ -72,8 +72,14 @@ Open, each listed in `signoff/pending` with its figure:
   clock must come from the line's input.
 - Flat timing of the top misses func setup and shift hold at the scan
   inputs, measured on placement-estimated wires before the top routed.
-- No whole sign-off run has judged the top, so its IR, power, DRC and LVS
-  are not known.
+- A whole sign-off run of the top was started on t8 and had not finished
+  when this was committed. Of the checks it had judged, structure, grid,
+  placement, bench, lvs and macros passed, crossings failed on the reset
+  synchronizer's test-mode bypass, and equiv failed on the partitions'
+  `scan_in` pins, which the top's inserted-scan entry does not yet name.
+  The top's IR, power, timing and DRC by sign-off are not known.
+- The top's own hold buffers are 10.6% of its cell area. The design as a
+  whole is at 5.82% against 7%.
 
 RTL freeze has not been declared, because the two top fixes above change
 RTL.
