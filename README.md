@@ -73,11 +73,14 @@ Open, each listed in `signoff/pending` with its figure:
 - Flat timing of the top misses func setup and shift hold at the scan
   inputs, measured on placement-estimated wires before the top routed.
 - A whole sign-off run of the top was started on t8 and had not finished
-  when this was committed. Of the checks it had judged, structure, grid,
-  placement, bench, lvs and macros passed, crossings failed on the reset
-  synchronizer's test-mode bypass, and equiv failed on the partitions'
-  `scan_in` pins, which the top's inserted-scan entry does not yet name.
-  The top's IR, power, timing and DRC by sign-off are not known.
+  when this was committed. Of the checks it had judged, lock, size, design,
+  structure, placement, grid, bench, lvs, macros, parasitics, electrical
+  and corners passed. Crossings failed on the reset synchronizer's
+  test-mode bypass, equiv on the partitions' `scan_in` pins, which the
+  top's inserted-scan entry does not yet name, and slack on setup in func
+  at SS (-60.6 ps, `pp_ready`), hold in shift (-0.87 ns, `rst_n` into the
+  reset synchronizer) and hold in capture (-15.8 ps at the `in_data` port
+  registers). The top's IR, power and DRC by sign-off are not known.
 - The top's own hold buffers are 10.6% of its cell area. The design as a
   whole is at 5.82% against 7%.
 
