@@ -426,6 +426,10 @@ given in the Columbine-HB interface, section Reset.
 Floorplan
 ---------
 
+The band below is the plan. The routed top (run t8) needed a band of 88 um
+instead of 54 um, with both attribute memories west of the hub, so its die
+is 308.3 x 288.9 um (1.07:1). That is open, and listed in the pending items.
+
 The top is a horizontal band across the full width of the die, between two
 rows of two partitions. The band contains every top cell, the clock hub at
 its centre and the two attribute macros on either side of the hub. The
