@@ -28,10 +28,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_D
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan: the core holds the routed cells, taps and macros at 66% (in um,
-# the core four rows inside the die)
-export DIE_AREA = 0 0 152.118 100.44
-export CORE_AREA = 1.08 1.08 151.038 99.36
+# Floorplan: the core holds the routed cells, taps and macros at 66%, in a
+# die shaped so that the top comes to 1.25:1 around an 88 um band (in um, the
+# core four rows inside the die)
+export DIE_AREA = 0 0 166.752 90.99
+export CORE_AREA = 1.08 1.08 165.672 89.91
 export FOOTPRINT_TCL = $(HOOKS)pins.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS)floorplan_post.tcl
 export REMOVE_ABC_BUFFERS = 0
