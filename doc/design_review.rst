@@ -8,7 +8,12 @@ across boundaries and corners, the clock and power plans, and the design's
 own hazards), and only faults that could be shown with a failing case were
 reported. The plan was then fixed, and the design specification follows it.
 A second review of the fixed plan added R9. R10 was found later by the
-testbench, in the interface rather than the plan.
+testbench, in the interface rather than the plan. After the first full pass
+the die's outline was corrected from 1.07:1 to 1.25:1 by reshaping the
+partitions, and that change was reviewed in the same way, from the
+requirements and the revised plan alone. R11 to R15 come from a review of the
+revised plan with the first pass's figures, and R16 to R20 from a review of
+the reshaped floorplan.
 
 Each finding below has a test or run that covers it. The status column says
 what has been run, on the commit that the README names.
@@ -174,3 +179,111 @@ what has been run, on the commit that the README names.
      - Testbench runs ``reset`` and ``mixed``, whose model treats those
        words as undefined.
      - passes
+   * - R11
+     - The ``pp`` skid does not shorten the ``pp_ready`` path. The protocol
+       still needs ``pp_ready`` to hold all 1,024 port registers in its own
+       cycle, and they spread over about 335 um of the band's north edge,
+       with 92 um of M7 between the pin and the band. Of the 418.7 ps left
+       after the 300 ps budget and the uncertainty, the port registers'
+       early clock (93 ps on run t8) takes more than the 68.9 ps miss, and
+       it also breaks sign-off's 37 ps window for port registers.
+     - high
+     - The skid for the read pointers, the pin near the middle of the north
+       edge, a designed distribution along the band's north edge, the hold
+       multiplexer as the last gate before each register behind a wrapper,
+       and a tree target that puts every port register at the mean arrival.
+     - Routed top setup in func at SS on ``pp_ready``, and sign-off's
+       clocks check at the top.
+     - open
+   * - R12
+     - A coarse tap step adds an inverter pair (about 25 ps at SS) to each
+       unit, so it moves slot 5 by about 125 ps, against the 83.3 ps
+       tolerance. A bang-bang detector dithers between two taps, and the
+       calibration window can end on the farther one.
+     - high
+     - The fine tap, which adds single pairs spread over the units (every
+       slot within 10.1 ps in the directed simulation), and a loop that ends
+       on the tap nearer lock, with quantization and the groups' tree
+       mismatch together within 83.3 ps.
+     - Stagger simulation at SS and FF (final tap and its neighbours), and
+       the stagger measurement on the routed top with the taps computed from
+       the routed database.
+     - open
+   * - R13
+     - In shift, top A clocks in slot 1 and top B in slot 4, so against one
+       mean of all ``scan_clk`` sinks every functional port register of the
+       top is about 1.25 ns early or late. Hold at those ports would fail by
+       about 1.1 ns, and about 13,900 hold buffers would push the share to
+       about 9%.
+     - medium
+     - Each top group is timed against its own generated clock in shift and
+       the functional D pins are cut there. Registers that sign-off's clocks
+       check still flags go under ``[[timing.offset]]`` with the reason, a
+       project check keeps the func-mode port clock window, and the flow's
+       repair leaves shift-mode port hold alone.
+     - Complete top sign-off (slack and clocks in shift) and the hold-share
+       check.
+     - open
+   * - R14
+     - Top B held 22.6% of about 46,000 scan flops. The ``pp`` skid adds
+       about 2,050 flops, which would take it to about 25.9%, over a quarter.
+     - medium
+     - The top's flops are split between top A and top B by count, not
+       strictly by the band's halves.
+     - Scan chain check on the stitched netlists.
+     - open
+   * - R15
+     - At the measured 122 mW per partition (about 8 W/mm2), each VDD bump
+       feeds about 57 mA, and a mesh like the kit's reference on M8 and M9
+       drops about 11% at the top against its 1.9% share.
+     - medium
+     - M8 and M9 sized from the measured power, roughly a quarter of each
+       layer for each rail, with the sizing recorded in the runs.
+     - Sign-off's ir at the top and the shift-workload IR check.
+     - open
+   * - R16
+     - The output budgets (300 ps ``pp_*``, 370 ps ``ex_*``) leave no room
+       for the block's clock insertion if they count from the ``clk`` pin:
+       with about 500 ps of insertion every output bit would miss by about
+       270 ps.
+     - high
+     - No change. The interface gives every port budget against the mean
+       clock arrival at the block's port registers, which is how a chip
+       balances its tree to a hardened block, and the constraints count the
+       budgets from there. The integration notes say so.
+     - Sign-off's port budgets in func at SS and FF on the routed top.
+     - open
+   * - R17
+     - On a 337.6 x 270 um die the 50 um checkerboard has 7 x 5 sites, so
+       one rail gets 17 bumps and no corner. A sheet model puts that rail's
+       worst drop 1.15 times the old outline's, which takes the top's 1.9%
+       to about 2.2%.
+     - medium
+     - The top's M8 and M9 are sized for the rail with fewer bumps, and the
+       figure is taken from the real bump map.
+     - Sign-off's ir at the top for both rails, and the shift-workload IR
+       check.
+     - open
+   * - R18
+     - A mirrored partition's M5 pins land a few nanometres off the top's M5
+       tracks unless its x position keeps the track grid.
+     - low
+     - The top's outline script places the mirrored partitions so that their
+       pins stay on the top's tracks.
+     - Router violations at the partition pins in the top's flow gate.
+     - open
+   * - R19
+     - The plan gives no pitch for the 1,029 east pins. At four tracks'
+       pitch on M4 and M6 the 88 um band's end takes only about 800 pins.
+     - low
+     - The east pins are placed on M4 and M6 at two tracks' pitch.
+     - Floorplan check (pin sides) and router violations at the east edge.
+     - open
+   * - R20
+     - The plan gives about 57 um of rows between the memories and the port
+       edge. The core is 88.83 um tall and a register file 33.6 um, which
+       leaves 55.2 um.
+     - low
+     - The specification derives the figure from the core.
+     - Partition floorplan check and run p6 at 66.2%.
+     - fixed in the specification

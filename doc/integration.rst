@@ -126,8 +126,11 @@ What you must hold
 
 The block meets its timing with the following budgets outside it. Each
 figure is the time that your logic may take, before the input reaches the
-block's pin or after the output leaves it, measured from ``clk`` (or
-``scan_clk``) at the block's pin.
+block's pin or after the output leaves it, measured from the mean arrival of
+``clk`` (or ``scan_clk``) at the block's port registers. The block's own
+clock insertion is therefore not part of these figures. Your clock tree
+must deliver the edge to the block's ``clk`` pin early by the insertion delay
+that the timing views give, as it would for any hardened block.
 
 ============================  =================  ==========================
 Ports                         Mode               Outside the block

@@ -426,10 +426,6 @@ given in the Columbine-HB interface, section Reset.
 Floorplan
 ---------
 
-The band below is the plan. The routed top (run t8) needed a band of 88 um
-instead of 54 um, with both attribute memories west of the hub, so its die
-is 308.3 x 288.9 um (1.07:1). That is open, and listed in the pending items.
-
 The top is a horizontal band across the full width of the die, between two
 rows of two partitions. The band contains every top cell, the clock hub at
 its centre and the two attribute macros on either side of the hub. The
@@ -453,34 +449,48 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 Utilization counts placed cells after scan insertion, clock tree and repair,
-taps and macros, over the core. Synthesized area grows by 8 to 24% on the way
-to the placed design, so the outline is sized from the placed estimate:
+taps and macros, over the core. The outline is derived from the first routed
+full-size partition and from the die's shape. The band's height (88 um, see
+`Band`_) is set by horizontal tracks and does not depend on the die's width,
+so the 1.25:1 outline is reached by the partitions' shape at the same area.
 
-- placed cells about 9,500 um2, macros 2,769 um2, together 12,270 um2
-- at 66%, 12,270 / 0.66 = 18,590 um2
-- planned outline 168 x 110 um = 18,480 um2, which gives 12,270 / 18,480 =
-  66.4%
+- Run p5 routed 9,653 um2 of cells, taps and macros in a core of
+  149.958 x 98.28 um (65.5%). At 66% that takes a core of 14,626 um2.
+- The die is 2w + 4 um wide and 2h + 88 um tall for a partition die of
+  w x h. For 1.25:1, 2w + 4 = 1.25 (2h + 88), so w = 1.25 h + 53.
+- The core is 1.08 um (four rows) inside each edge of the partition's die,
+  so (w - 2.16) (h - 2.16) = 14,626 um2, which gives h = 91.0 um and
+  w = 166.8 um.
+- Snapped to whole rows (0.27 um) and sites (0.054 um), the partition's die
+  is 166.752 x 90.99 um (15,173 um2 against the goal of 15,400 um2) and its
+  core 164.592 x 88.83 um (14,621 um2), which predicts 66.0%.
+- The top's die is then 337.554 x 270.0 um (2 x 166.752 + 4 um snapped up
+  to whole sites, and 2 x 90.99 + 88 um), 1.250:1 and 91,140 um2 against the
+  goal of 92,500 um2.
 
-The planned outline is therefore slightly too small for 66%, and any core
-margin inside it raises the utilization further. At 169 x 110 um
-(18,590 um2) it would be 66.0%. These are estimates. The outline
-is redone from the first placed full-size partition, and the resulting die
-area joins the limits as a goal at RTL freeze.
+Run p6 routed the partition on this outline at 66.2%. Each axis column of the
+core is 54.9 um wide and holds its position, velocity and reference memories
+in 43.4 um (8.36 + 10 + 8.36 + 16.72 um, the 10 um being the channel between
+the facing pin edges). The memories stand 33.6 um tall on the edge away from
+the band, which leaves 55.2 um of rows between them and the port edge for the
+lanes.
 
 Band
 ~~~~
 
-The band's height is set by the export pins on its east end. There are 1,029
-``ex_*`` pins (1,028 outputs and ``ex_ready``). On the 48 nm pitch of M4 they
-take 1,029 x 0.048 = 49.4 um. The band is planned at 54 um, whose east end
-has 1,125 M4 tracks and 843 M6 tracks, so the pins, split over the two
-layers, can keep a free track between neighbours. The attribute macros are
-46.8 um tall, which also fits inside 54 um but leaves only 7.2 um for the
-halo and the rows above and below them.
+The band's height is set by the horizontal tracks that the nets along it
+need beside the attribute memories. Between 1,600 and 1,900 nets run along
+the band at every point, most of them the 1,028 east-bound bits. A memory is
+46.8 um tall, and at a band of 68 um only about 1,065 horizontal tracks
+remained beside it, in the strips above and below it and on M6 over it.
+Global routing overflowed by 275,000 tracks at the planned 54 um and still by
+3,600 at 80 um (runs t4 and t5), and the band routed at 88 um (run t8). The
+1,029 ``ex_*`` pins (1,028 outputs and ``ex_ready``) need 49.4 um on the
+48 nm pitch of M4, which fits well inside it.
 
-The band holds about 8,000 to 9,300 um2 of placed top cells and 3,112 um2 of
-attribute macros in 340 x 54 = 18,360 um2, a density of 61 to 68%, and also
-carries all bus routing.
+The band holds about 13,000 um2 of placed top cells and 3,112 um2 of
+attribute macros. At 337.6 x 88 = 29,700 um2 that is a density of about
+55%, and the band also carries all bus routing.
 
 Die
 ~~~
@@ -488,10 +498,10 @@ Die
 The die is two partitions and the channel wide, and two partitions and the
 band tall:
 
-- width 2 x 168 + 4 = 340 um
-- height 2 x 110 + 54 = 274 um
-- aspect ratio 340 / 274 = 1.24 (the target is about 1.25:1)
-- area 340 x 274 = 93,160 um2, or 0.093 mm2
+- width 2 x 166.752 + 4 = 337.5 um, 337.554 um on whole sites
+- height 2 x 90.99 + 88 = 270.0 um
+- aspect ratio 337.554 / 270.0 = 1.250
+- area 91,140 um2, or 0.091 mm2, against the goal of 92,500 um2
 
 Pins
 ~~~~
