@@ -62,12 +62,6 @@ if {$mode in {func flow}} {
   set_output_delay {*}$outside -max $scan_budget $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
 
-  # Bound the reset on its way into the synchronizer, which is its only load
-  # while test_mode is low. It is asynchronous to clk.
-  set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n] \
-    -to [get_pins u_hub.u_reset_sync.stage1*/D]
-  # Check no hold on the asynchronous reset input
-  set_false_path -hold -from [get_ports rst_n] -to [get_pins u_hub.u_reset_sync.stage1*/D]
 }
 
 if {$mode eq "flow"} {
@@ -149,3 +143,11 @@ set detector [get_pins {u_hub.u_loop.phase_sample*/D}]
 set_max_delay 7500 -ignore_clock_latency -through $line_end -to $detector
 # Check no hold on the detector's asynchronous sample
 set_false_path -hold -through $line_end -to $detector
+
+# The synchronizer's first stage samples rst_n in every mode, and rst_n is
+# asynchronous to every clock, test clock included. Bound its arrival and
+# check no hold there. In test modes the bypass also takes rst_n straight to
+# the reset registers, and those paths keep the test port budget.
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins u_hub.u_reset_sync.stage1*/D]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins u_hub.u_reset_sync.stage1*/D]
