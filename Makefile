@@ -13,6 +13,7 @@ include flow/common/stages.mk
 include flow/partition/partition.mk
 -include flow/top/top.mk
 -include tools/sim*.mk
+-include flow/handoff.mk
 
 .PHONY: help tools-check doc-images test test-function test-layout signoff test-flow test-early test-check test-cases clean
 
@@ -29,6 +30,7 @@ help:
 	@echo "make early-partition      sign-off of constraints and taps on the placed layout"
 	@echo "make test                 what CI runs"
 	@echo "make signoff              every level rebuilt, the whole sign-off and the own scripts"
+	@echo "make handoff              every hand-off view into build/handoff (make help-handoff lists them)"
 
 # Refuse to run without the installed tools
 tools-check:
@@ -50,23 +52,33 @@ test-flow: gate-partition abstract-partition gate-top final-top
 # Early sign-off at every level
 test-early: early-partition $(TOP_EARLY_TESTS)
 
-# Floorplan and scan targets, and the check's own bad input
+# Floorplan and scan targets, and the bad inputs of the project's checks
 test-check: check-partition test-cases $(TOP_CHECK_TESTS)
 
-# The bad layout breaks six targets. The check must run to its end and
-# name each of them; a crash or an early stop is a failure here too.
-CASE_MISSES := utilisation pin_sides macros keepouts scan_chains chain_balance
+# Each bad layout breaks the targets listed with it. The check must run to
+# its end and name exactly those; a crash or an early stop is a failure here
+# too. $(call case_fails,DEF,TARGETS,LABEL,LEFS,LOG,MISSES)
+define case_fails
+@echo "floorplan check on $(1), which must fail"
+@mkdir -p build
+@$(call check_targets,$(1),$(2),$(3),$(4)) > $(5) 2>&1; status=$$?; grep -h "^  miss" $(5); \
+if [ $$status -ne 1 ] || ! grep -q "^check_targets: $(words $(6)) missed" $(5); then \
+  tail -5 $(5); echo "test-cases: the check did not fail $(1) as expected"; exit 1; fi; \
+for miss in $(6); do grep -q "^  miss  $$miss " $(5) \
+  || { echo "test-cases: $$miss was not found missed in $(1)"; exit 1; }; done
+endef
 
-test-cases:
-	@echo "floorplan check on tests/cases/floorplan_bad.def, which must fail"
-	@mkdir -p build
-	@$(call check_targets,tests/cases/floorplan_bad.def,flow/partition/targets.tcl,bad,$(PARTITION_LEFS)) \
-	  > build/check_cases.log 2>&1; status=$$?; grep -h "^  miss" build/check_cases.log; \
-	if [ $$status -ne 1 ] || ! grep -q "^check_targets: 6 missed" build/check_cases.log; then \
-	  tail -5 build/check_cases.log; echo "test-cases: the check did not fail the bad layout as expected"; exit 1; fi; \
-	for miss in $(CASE_MISSES); do grep -q "^  miss  $$miss " build/check_cases.log \
-	  || { echo "test-cases: $$miss was not found missed"; exit 1; }; done
-	@echo "test-cases: the check failed the bad layout on its six targets, as it must"
+# The top's cases hold no standard cells, so their utilisation misses too
+TOP_CASE_LEFS = $(filter-out %/$(PARTITION).lef,$(TOP_LEFS)) tests/cases/floorplan_top_bad_block.lef
+
+test-cases: test-scan-cut-bad
+	$(call case_fails,tests/cases/floorplan_bad.def,flow/partition/targets.tcl,bad,$(PARTITION_LEFS),build/check_cases.log,\
+	  utilisation pin_sides macros keepouts scan_chains chain_balance)
+	$(call case_fails,tests/cases/floorplan_top_bad.def,flow/top/targets.tcl,placed,$(TOP_CASE_LEFS),\
+	  build/check_cases_top.log,aspect utilisation)
+	$(call case_fails,tests/cases/floorplan_top_channel_bad.def,flow/top/targets.tcl,placed,$(TOP_CASE_LEFS),\
+	  build/check_cases_channel.log,channels utilisation)
+	@echo "test-cases: the check failed each bad layout on exactly its targets, as it must"
 
 # Sign-off's checks of function at one level: lock, design, bench, coverage
 # and mutants

@@ -10,30 +10,77 @@ The ports and their behaviour are specified in the Columbine-HB interface.
 How the block is built, and the figures behind its floorplan, are given in
 the Columbine-HB design specification.
 
-What you receive
-----------------
+Views
+-----
 
-The repository's Makefile builds the hand-off views from a clean checkout.
-The partition's views are built and signed off. The top's are not, because
-the top does not yet route. The README and ``runs/`` record what has been
-built and signed off.
+``make handoff`` builds every view of the block into ``build/handoff/`` from
+a clean checkout, and ``make help-handoff`` lists a target for each view.
+No view is committed. A view that cannot be built fails its target, and
+each view is checked against the layout that it comes from before you
+receive it.
 
-=======================  ===============================================  ======================
-Deliverable              Contents                                         Status
-=======================  ===============================================  ======================
-GDS                      the block with both partition levels and all     partition only
-                         macros merged                                    (``make final-partition``)
-top netlist              gate-level ``columbine_hb`` with the partitions  not yet delivered
-                         as instances of ``hb_partition``
-partition abstracts      LEF and Liberty timing models of                 built by
-                         ``hb_partition`` at SS and FF                    ``make abstract-partition``
-block views              LEF, Liberty at SS and FF, and SPEF of           not yet delivered
-                         ``columbine_hb``
-constraints              SDC for the func, shift and capture modes at     in ``flow/constraints/``;
-                         both levels, at SS and FF                        the shift taps are estimates
-IR reports               static IR drop of both levels for the integrate  partition only (0.38%),
-                         and the shift workloads                          from its sign-off run
-=======================  ===============================================  ======================
+==============  ==============================================  ===========================  ==================================
+View            Contents                                        Rests on                     Status on runs p5 and t8
+==============  ==============================================  ===========================  ==================================
+GDS             ``columbine_hb`` with the four partitions       the final GDS of both        built, the merged partition equal
+                merged, and ``hb_partition`` alone              levels                       to its own GDS
+netlist         routed netlists of both levels with scan. The   the final netlists           built, 6,246 scan flops in the
+                top instantiates ``hb_partition`` as a module                                 partition
+abstract        ``hb_partition`` LEF: pins, every layer from    the routed partition         built, equal to the layout (481
+                M1 to M6 blocked, the M6 supply straps                                       pins, 37 straps of each rail)
+timing          ``hb_partition`` Liberty for func, shift and    the routed partition and     built, checked in func and shift
+                capture at SS, TT and FF                        its SPEF (estimate)          (2.7 ps), fails in capture
+parasitics      one SPEF of each level                          the flow's extraction        built
+constraints     SDC of the three modes at both levels, and      the sign-off constraints     built
+                the tester's rules
+IR reports      static drop of each rail for the integrate      sign-off's IR and the        top built (estimate), partition
+                and shift workloads, with the worst points      shift IR script              not built on p5
+stagger report  slot, edge and high time of each shift group    the stagger script on the    built, misses its targets
+                at SS and FF                                    routed top
+==============  ==============================================  ===========================  ==================================
+
+The SRAM macros have typical views only, so every timing figure through a
+macro and every power and IR figure is an estimate. The kit has no layout
+for the memories, so ``fakeram7_64x256``, ``fakeram7_128x64`` and
+``fakeregfile_128x64`` are empty cells in the GDS, and you must put the
+memories' own layout in their place. The merge of the top's GDS draws some
+standard-cell shapes twice in the same place (21,096 of them under
+``hb_partition`` on run t8), which changes no mask.
+
+The kit has one set of extraction rules, so one SPEF of each level serves
+SS, TT and FF.
+
+Timing views
+~~~~~~~~~~~~
+
+The timing views are written from the routed, extracted partition, one mode
+and corner in a session of its own. With several corners in one session, a
+writer can give the fast view the slow delays and hide hold misses at the
+top. Each view is written from the partition's sign-off constraints of its
+mode without their input drivers, because the writer would otherwise count
+the clock port's driver into every arc. The views hold the partition's own
+clock tree in their arcs, so you give them no clock latency.
+
+Each view is checked against flat timing. The top is timed with the view,
+and both routed levels are timed flat with their own parasitics, in the
+same mode and corner. At every top register that launches into a partition
+or captures from one, the setup and hold slack of the two must agree within
+5 ps, which keeps an error of the view inside the 8 ps hold uncertainty. On
+runs p5 and t8 the largest difference at a register was 2.7 ps, in every
+mode and corner. The capture views still fail the check, because the
+partition's capture constraints hold ``scan_en`` at 0 while the top times it
+as data in capture. The views then have no arc at ``scan_en``, where flat
+timing has one.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints are the files that sign-off reads, one for each mode with
+the interface file that it sources. They read the port budget helper of the
+sign-off command through the environment variable ``SIGNOFF_SDC_HELPER``,
+so your timer must provide ``at_mean_arrival`` or replace those lines.
+``tester_rules.rst`` holds the test modes, the stagger calibration and the
+rules for ``scan_en`` from the Columbine-HB interface.
 
 The constraints of shift mode set the stagger tap by case analysis to the
 value that the loop locks to at each corner. Use them as delivered, because
