@@ -4,6 +4,7 @@
     "rtl/hb_pkg.sv",
     "rtl/common/hb_clock_gate.sv",
     "rtl/common/hb_pipe_reg.sv",
+    "rtl/common/hb_enable_reg.sv",
     "rtl/mem/hb_ram_64x256.sv",
     "rtl/mem/hb_regfile_128x64.sv",
     "rtl/mem/hb_ram_128x64.sv",
@@ -20,6 +21,8 @@
     "rtl/clock/hb_synchronizer.sv",
     "rtl/clock/hb_hold_register.sv",
     "rtl/clock/hb_stagger_loop.sv",
+    "rtl/clock/hb_clock_buffer.sv",
+    "rtl/clock/hb_reset_bypass.sv",
     "rtl/clock/hb_clock_hub.sv",
     "rtl/top/hb_reset_dist.sv",
     "rtl/top/hb_advance.sv",
@@ -29,6 +32,8 @@
     "rtl/top/hb_scale_table.sv",
     "rtl/top/hb_force_dist.sv",
     "rtl/top/hb_attr_delay.sv",
+    "rtl/top/hb_record_reg.sv",
+    "rtl/top/hb_stream_port.sv",
     "rtl/top/hb_output_merge.sv",
     "rtl/top/hb_pass_status.sv",
     "rtl/top/columbine_hb.sv"

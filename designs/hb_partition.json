@@ -30,6 +30,7 @@
     "top": "columbine_hb_tb",
     "files": [
       "rtl/mem/hb_ram_64x256.sv",
+      "rtl/common/hb_enable_reg.sv",
       "rtl/clock/hb_delay_pair.sv",
       "rtl/clock/hb_delay_section.sv",
       "rtl/clock/hb_delay_unit.sv",
@@ -37,6 +38,8 @@
       "rtl/clock/hb_synchronizer.sv",
       "rtl/clock/hb_hold_register.sv",
       "rtl/clock/hb_stagger_loop.sv",
+      "rtl/clock/hb_clock_buffer.sv",
+      "rtl/clock/hb_reset_bypass.sv",
       "rtl/clock/hb_clock_hub.sv",
       "rtl/top/hb_reset_dist.sv",
       "rtl/top/hb_advance.sv",
@@ -46,6 +49,8 @@
       "rtl/top/hb_scale_table.sv",
       "rtl/top/hb_force_dist.sv",
       "rtl/top/hb_attr_delay.sv",
+      "rtl/top/hb_record_reg.sv",
+      "rtl/top/hb_stream_port.sv",
       "rtl/top/hb_output_merge.sv",
       "rtl/top/hb_pass_status.sv",
       "rtl/top/columbine_hb.sv",

@@ -51,17 +51,20 @@ what has been run, on the commit that the README names.
        twice or the rate halves. The export stream fails the same way.
      - high
      - Each ready acts in its own cycle on the hold enables of its port
-       register and read pointer (418 ps for ``pp_ready``, 348 ps for
-       ``ex_ready``). Registered copies of the readies feed the advance
-       root.
+       register and of a spare beside it, a two-entry skid at the pin
+       (418 ps for ``pp_ready``, 348 ps for ``ex_ready``). A stage register
+       in mid-band moves only while the spare is free, so the read pointer
+       never sees the ready. The read pointers feed the advance root.
      - Top-level testbench runs ``backpressure`` (ready toggling every
        cycle, one stream stalled for hundreds of cycles while the other
        runs, both stalled, every beat compared with the model) and
        ``workload`` (``pass_cycles`` at full rate).
-     - passes: the ``backpressure`` and ``workload`` runs. After
-       placement the export port got a two-entry skid, so ``ex_ready``
-       reaches only the registers beside its pin. ``pp_ready`` still
-       misses setup at the top (open)
+     - passes: the ``backpressure`` and ``workload`` runs in sign-off's
+       bench check at both levels, with the stage and skid on both streams
+       (``latency_cycles`` 13, ``pass_cycles`` 140). In the synthesized top
+       each ready reaches only the hold multiplexers of its port register
+       and spare, the stream's flags and the pass status. Setup on
+       ``pp_ready`` in the routed top is not yet measured (open, see R11)
    * - R3
      - The top has about 18,000 flops against about 7,000 in each partition,
        so a single top shift group clocks about 39% of the scan flops (over

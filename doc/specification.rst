@@ -40,9 +40,10 @@ top           scale table          64 entries of 32 bits in clock-gated flops,
                                    eight lookups per cycle by atom type
 top           distribution         ``frc_*`` registers beside the port edge of
                                    each partition
-top           merge and output     record assembly, shared output buffer,
-                                   ``pp_*`` and ``ex_*`` port registers, OR of
-                                   the rebuild flags
+top           merge and output     record register, shared output buffer,
+                                   a stage and a two-entry skid for each of
+                                   ``pp_*`` and ``ex_*``, OR of the rebuild
+                                   flags
 top           control              reset synchronizer, advance root,
                                    configuration decode
 top           test                 clock hub, lockup latches, scan head and
@@ -102,17 +103,16 @@ Cycle  Stage
 9      new position, position written back, ``upd_pos`` register, reference
        read or written
 10     record register in the top (attributes delayed by 10 cycles)
-11     output buffer, ``pp_*`` port register
-12     ``ex_*`` port register, an extra stage for the route to the east edge
+11     output buffer, ``pp_*`` and ``ex_*`` stage registers in mid-band
+12     ``pp_*`` and ``ex_*`` port registers, each with a spare beside it
 =====  ======================================================================
 
 A word is loaded into the input register by the edge that completes its
-handshake. The ``pp_*`` port register is the 12th register on its path and
-the ``ex_*`` port register the 13th, so a beat is valid 12 cycles after its
-word on the pair-pipeline stream and 13 cycles after it on the export stream.
-Against the limit of 16 cycles this leaves 16 - 13 = 3 cycles, which may be
-spent on timing fixes. How latency is counted and reported is given in the
-Columbine-HB interface, section Timing and throughput.
+handshake. Both port registers are the 13th register on their path, so a beat
+is valid 13 cycles after its word on either stream. Against the limit of 16
+cycles this leaves 16 - 13 = 3 cycles, which may be spent on timing fixes.
+How latency is counted and reported is given in the Columbine-HB interface,
+section Timing and throughput.
 
 The displacement check runs beside the output path. The reference position
 is read or written at cycle 9, the difference is formed at cycle 10, the
@@ -175,12 +175,23 @@ own stages. All stages thus see the same value in the same cycle. About
 2,000 clock gates receive these copies.
 
 Records enter a shared output buffer, which has one read pointer for each
-stream. ``pp_ready`` and ``ex_ready`` act in the cycle in which they arrive,
-on the hold enables of their stream's port register and read pointer, so a
-refused beat stays on the port. Registered copies of both readies feed the
-advance root, which lowers ``adv`` while the buffer cannot take every word
-in flight towards it. ``in_ready`` comes from a register and is backed by the
-two-entry input skid.
+stream. Each stream then has a stage register in mid-band and a two-entry
+skid at its port, made of the port register and a spare. The stage loads
+from the buffer while it is empty or the spare is free, and moves on only
+while the spare is free, so the read pointer and the buffer's read
+multiplexer depend on registers alone. ``pp_ready`` and ``ex_ready`` act in
+the cycle in which they arrive, on the hold enables of their port register
+and spare and on the stream's valid and last flags. A refused beat stays on
+the port, and the beat behind it waits in the spare.
+
+The hold multiplexer of every port register and spare is written as a module
+of its own (``hb_enable_reg``), which synthesis keeps as a level of the
+netlist. It is therefore the last gate before each flop, and it cannot be
+merged into the data select in front of it.
+
+The read pointers feed the advance root, which lowers ``adv`` while the
+buffer cannot take every word in flight towards it. ``in_ready`` comes from
+a register and is backed by the two-entry input skid.
 
 The ready paths and the partition ports have these budgets at 740 ps:
 
@@ -193,10 +204,11 @@ partition port, partition side     45% of 740              333 ps
 partition port, top side           55% of 740, less 22     385 ps
 =================================  ======================  ========
 
-The ready budgets cover the route from the pin, the fanout to a few dozen
-clock-gate enables and the enable setup. ``pp_ready`` enters on the north
-edge and crosses ``u_part2`` or ``u_part3`` on M7 to reach the band.
-``ex_ready`` enters at the east end of the band and has 70 ps less.
+The ready budgets cover the route from the pin, the buffer tree to the 2,048
+hold multiplexers of the port register and spare and the setup of their
+flops. ``pp_ready`` enters on the north edge and crosses ``u_part2`` or
+``u_part3`` on M7 to reach the band. ``ex_ready`` enters at the east end of
+the band and has 70 ps less.
 
 Sizing parameter
 ~~~~~~~~~~~~~~~~
@@ -243,21 +255,38 @@ flops, with edges in six slots T/6 = 5,000 / 6 = 833 ps apart.
 ====  ===========  =========================================  ======  =====  ========
 Slot  Group        Flops                                      Count   Share  Edge
 ====  ===========  =========================================  ======  =====  ========
-0     ``u_part0``  partition                                  7,000   15%    0
-1     top A        south half of the band, chain heads and    9,000   20%    833 ps
-                   tails of ``u_part0`` and ``u_part1``
-2     ``u_part1``  partition                                  7,000   15%    1,667 ps
-3     ``u_part2``  partition                                  7,000   15%    2,500 ps
-4     top B        north half of the band, chain heads and    9,000   20%    3,333 ps
-                   tails of ``u_part2`` and ``u_part3``
-5     ``u_part3``  partition                                  7,000   15%    4,167 ps
+0     ``u_part0``  partition                                  6,246   13.8%  0
+1     top A        input side up to the record register,      10,106  22.3%  833 ps
+                   chain heads and tails of ``u_part0`` and
+                   ``u_part1``
+2     ``u_part1``  partition                                  6,246   13.8%  1,667 ps
+3     ``u_part2``  partition                                  6,246   13.8%  2,500 ps
+4     top B        output buffer and stream ports, chain      10,287  22.7%  3,333 ps
+                   heads and tails of ``u_part2`` and
+                   ``u_part3``
+5     ``u_part3``  partition                                  6,246   13.8%  4,167 ps
 ====  ===========  =========================================  ======  =====  ========
 
-The counts are estimates, about 46,000 scan flops in all. No group may clock
-more than a quarter of them. A single top group would hold 18,000 / 46,000 =
-39%, which is why the top is split. If the top grows past half of all scan
-flops, each half exceeds a quarter again, and the top must take a third group
-with slots at T/7.
+The counts are those of the synthesized netlists, 45,377 scan flops in all.
+The stagger loop's 30 flops and the reset synchronizer's two are not scan
+flops. No group may clock more than a quarter of the scan flops. A single top
+group would hold 20,393 / 45,377 = 45%, which is why the top is split. If the
+top grows past half of all scan flops, each half exceeds a quarter again, and
+the top must take a third group with slots at T/7.
+
+The top's flops are split between the two groups by count, not strictly by
+the band's halves. The stage and spare of the pair-pipeline stream add 2,052
+flops to the output side, and with the whole output side and the north
+distribution registers in top B that group would clock 26% of the scan
+flops. Top A therefore takes every unit of the input side (input stage, slot
+registers, attribute and scale tables, attribute delay), the distribution
+registers of all four partitions and the record register. The input side
+sits in the band's south half, and the distribution and record registers
+lie near its middle. Top B takes the output buffer, the stage and skid of
+both streams, the pass status and the advance root. Every unit, and each
+stream's stage and skid, stays whole in one group, and the group of a flop
+is set by the hub clock (``clk_top_a`` or ``clk_top_b``) that its unit
+receives in the RTL.
 
 Scan chains
 ~~~~~~~~~~~
@@ -317,21 +346,23 @@ delays at FF are about half those at SS (HB4xp67 rises in about 88 ps at SS
 and 45 ps at FF). Chains cut for T/6 at SS would bunch the FF edges into the
 first half of the period. The stagger is therefore delay-locked.
 
-Six delay units of matched inverter pairs are connected in series, and slot
-``k`` takes the output of unit ``k`` (slot 0 takes ``scan_clk`` itself). Each
-unit has a fixed part of 14 pairs and six binary-weighted sections of 1 to
-32 pairs. A coarse setting of 6 bits, shared by all six units, selects the
-sections, so one coarse step moves the total delay by six pairs. A fine
-setting ``f`` of 0 to 5 adds one extra pair to ``f`` of the units, spread so
-that slot ``k`` receives the whole number of them nearest to ``f`` x ``k``/6.
-One fine step moves the total delay by one pair.
+Six delay units of matched inverter pairs are connected in series. The line's
+input is driven from ``scan_clk`` by one clock buffer
+(``u_hub.u_line_root``), and slot ``k`` takes the output of unit ``k``, so
+slot 0 takes the line's input. Each unit has a fixed part of 14 pairs and six
+binary-weighted sections of 1 to 32 pairs. A coarse setting of 6 bits, shared
+by all six units, selects the sections, so one coarse step moves the total
+delay by six pairs. A fine setting ``f`` of 0 to 5 adds one extra pair to
+``f`` of the units, spread so that slot ``k`` receives the whole number of
+them nearest to ``f`` x ``k``/6. One fine step moves the total delay by one
+pair.
 
-A phase detector samples the output of unit 6 on the next ``scan_clk`` edge.
-The sample passes a two-flop synchronizer, and this input is a listed
+A phase detector samples the output of unit 6 on the next edge at the line's
+input. The sample passes a two-flop synchronizer, and this input is a listed
 asynchronous path. The loop takes coarse steps until the detector first
 reverses, then fine steps. It moves the tap once every six ``scan_clk``
-cycles, because a change needs one period to pass the line and three edges
-to pass the detector. Stepping faster would make it dither by more than one
+cycles, because a change needs one period to pass the line and three edges to
+pass the detector. Stepping faster would make it dither by more than one
 step.
 
 The loop moves the tap only in the calibration window, while every group
@@ -360,7 +391,7 @@ point is ``D`` = T. Outside that range the loop goes wrong:
   the shortest setting.
 - From a long tap (``D`` above 1.5T) it grows the tap towards ``D`` = 2T.
   Each unit then delays T/3, slots 1 and 4 coincide, and top A and top B,
-  about 18,000 / 46,000 = 39% of the scan flops, shift on the same edge.
+  20,393 / 45,377 = 45% of the scan flops, shift on the same edge.
   Slots 0 and 3, and slots 2 and 5, coincide as well, with 30% each.
 
 The hub therefore loads a defined start tap at the beginning of every
@@ -383,8 +414,8 @@ Item                           Stagger simulation   Clock-tree database
 start tap                      coarse 15, fine 0    coarse 15, fine 0
 start line delay at SS         1.19T                1.095T
 start line delay at FF         0.56T                0.521T
-tap for a line of T at SS      coarse 11, fine 3    coarse 11, fine 2
-tap for a line of T at FF      coarse 52, fine 3    coarse 54, fine 5
+tap for a line of T at SS      coarse 11, fine 5    coarse 11, fine 2
+tap for a line of T at FF      coarse 52, fine 4    coarse 54, fine 5
 worst slot error at SS         +10.1 ps             +87.1 ps
 worst slot error at FF         +9.5 ps              +39.7 ps
 =============================  ===================  =========================
@@ -393,13 +424,21 @@ The start tap is a parameter of the clock hub. Sign-off times shift mode at
 each corner with the tap that the loop locks to there, set by case analysis
 and computed by the stagger script from the layout's delays.
 
-The phase detector's flop must be clocked from the point where ``scan_clk``
-enters the line. On the clock-tree database its clock pin sat on a leaf about
-400 ps later than the line's input, so the detector saw the line about 400 ps
-short. At SS the loop would then settle about 400 ps long, and at FF the start
-tap would read below 0.5T and the loop would run to the shortest tap. This is
-open, and listed in the pending items, until the detector's clock is taken
-from the line's input and kept out of the clock tree.
+Once locked, the loop steps between the two taps on either side of T, and
+the window ends on whichever its last step reached. In the stagger
+simulation it ends at SS on coarse 11, fine 5 (-1.4 ps from T, against -23.0
+and +20.2 ps on the taps beside it), which is the nearer tap. At FF it ends
+on coarse 52, fine 5 (+8.5 ps), where coarse 52, fine 4 is -2.0 ps, so the
+window does not always end on the nearer tap. The cost is at most one fine
+step of line delay (21.6 ps at SS and 10.5 ps at FF).
+
+The phase detector and the whole loop are clocked from the line's input,
+because any delay between the line's input and the detector's clock moves
+the lock point by that amount. The layout must keep this net out of the
+clock tree, so the root buffer drives the loop's 30 flops, unit 1 and the
+bypass multiplexer of ``u_part0`` directly. On the first clock-tree
+database, where the detector was clocked from a leaf of the tree, its clock
+came about 400 ps after the line's input.
 
 Changing scan_en
 ~~~~~~~~~~~~~~~~
@@ -474,6 +513,11 @@ in 43.4 um (8.36 + 10 + 8.36 + 16.72 um, the 10 um being the channel between
 the facing pin edges). The memories stand 33.6 um tall on the edge away from
 the band, which leaves 55.2 um of rows between them and the port edge for the
 lanes.
+
+The floorplan check holds the routed partition to 66% within one point (65%
+to 67%). The clock tree and repair change the area a little from run to run
+(runs p1 to p6 lie between 65.4% and 66.2%), and one point is only about
+three rows of the core, so the tolerance is no wider than that spread needs.
 
 Band
 ~~~~

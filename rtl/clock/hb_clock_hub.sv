@@ -36,8 +36,14 @@ module hb_clock_hub #(
   logic       rst_synced_n;
   logic       rst_held_n;
 
+  // The line's input also clocks the loop, so that the phase detector sees
+  // the line from its start. Layout must keep this net out of the clock tree.
+  hb_clock_buffer u_line_root (
+    .clk    (scan_clk),
+    .clk_out(slot[0])
+  );
+
   // delay line of six equal units; slot 0 is its input
-  assign slot[0] = scan_clk;
   assign tap_coarse_n = ~tap_coarse;
   assign unit_extra_n = ~unit_extra;
 
@@ -112,7 +118,7 @@ module hb_clock_hub #(
     .START_COARSE(START_COARSE),
     .START_FINE  (START_FINE)
   ) u_loop (
-    .scan_clk  (scan_clk),
+    .scan_clk  (slot[0]),
     .test_mode (test_mode),
     .line_end  (slot[6]),
     .tap_coarse(tap_coarse),
@@ -149,6 +155,11 @@ module hb_clock_hub #(
     rst_held_n <= rst_synced_n;
   end
 
-  assign rst_sync_n = test_mode ? rst_n : rst_held_n;
+  hb_reset_bypass u_reset_bypass (
+    .synced_n (rst_held_n),
+    .direct_n (rst_n),
+    .test_mode(test_mode),
+    .reset_n  (rst_sync_n)
+  );
 
 endmodule

@@ -79,16 +79,19 @@ module columbine_hb
   logic [3:0]   chk_valid;
   logic [3:0]   chk_flag;
 
-  logic         late_valid;
-  logic         late_last;
-  logic [255:0] late_attr;
-  logic         record_valid;
-  logic         record_last;
-  logic [2:0]   write_ptr;
-  logic [2:0]   pp_read_ptr;
-  logic [2:0]   ex_read_ptr;
+  logic          late_valid;
+  logic          late_last;
+  logic [255:0]  late_attr;
+  logic          record_valid;
+  logic          record_last;
+  logic [1023:0] record;
+  logic [2:0]    write_ptr;
+  logic [2:0]    pp_read_ptr;
+  logic [2:0]    ex_read_ptr;
 
-  // clocks, groups and reset synchronizer
+  // Clocks, groups and reset synchronizer. The top's flops are split between
+  // the two shift groups by count: group A takes the input side up to the
+  // record register, group B the output buffer and both stream ports.
   hb_clock_hub u_hub (
     .clk       (clk),
     .scan_clk  (scan_clk),
@@ -220,23 +223,11 @@ module columbine_hb
 
   // distribution, cycle 3, and partitions, cycles 4 to 9
   for (genvar k = 0; k < 4; k++) begin : g_part
-    logic clk_dist;
-    logic rst_dist_n;
-
-    // the south pair belongs to group A, the north pair to group B
-    if (k < 2) begin : g_south
-      assign clk_dist = clk_top_a;
-      assign rst_dist_n = rst_a_n;
-    end else begin : g_north
-      assign clk_dist = clk_top_b;
-      assign rst_dist_n = rst_b_n;
-    end
-
     hb_force_dist u_dist (
-      .clk           (clk_dist),
-      .rst_n         (rst_dist_n),
+      .clk           (clk_top_a),
+      .rst_n         (rst_a_n),
       .scan_en       (scan_en),
-      .adv           (k < 2 ? adv_a : adv_b),
+      .adv           (adv_a),
       .word_data     (slot2_data),
       .word_threshold(slot2_threshold),
       .word_tag      (slot2_tag),
@@ -342,19 +333,31 @@ module columbine_hb
     .out_attr  (late_attr)
   );
 
-  // records, cycle 10, and stream ports, cycles 11 and 12
-  hb_output_merge u_output (
-    .clk         (clk_top_b),
-    .rst_n       (rst_b_n),
-    .port_live   (rst_sync_n),
+  // records, cycle 10
+  hb_record_reg u_record (
+    .clk         (clk_top_a),
+    .rst_n       (rst_a_n),
     .scan_en     (scan_en),
-    .adv         (adv_b),
+    .adv         (adv_a),
     .word_valid  (late_valid),
     .word_last   (late_last),
     .attr        (late_attr),
     .positions   (upd_pos),
     .record_valid(record_valid),
     .record_last (record_last),
+    .record      (record)
+  );
+
+  // output buffer and stream stages, cycle 11, and port registers, cycle 12
+  hb_output_merge u_output (
+    .clk         (clk_top_b),
+    .rst_n       (rst_b_n),
+    .port_live   (rst_sync_n),
+    .scan_en     (scan_en),
+    .adv         (adv_b),
+    .record_valid(record_valid),
+    .record_last (record_last),
+    .record      (record),
     .write_ptr   (write_ptr),
     .pp_read_ptr (pp_read_ptr),
     .ex_read_ptr (ex_read_ptr),

@@ -4,7 +4,8 @@
 
 // Cell delays in ps at each corner, from the unit's timing paths in the kit's
 // Liberty (RVT, NLDM). The plain corners have pin loads only; the _WIRE ones
-// add 0.3 fF on every net.
+// add 0.3 fF on every net. The line's root buffer drives 15 fF of pins (the
+// loop's 30 flops, unit 1 and a bypass multiplexer).
 `ifdef CORNER_FF
 `define CORNER_NAME "FF"
 `define INV_RISE_PS 5.4
@@ -13,6 +14,8 @@
 `define NAND_FALL_PS 8.4
 `define NAND2X2_RISE_PS 10.9
 `define NAND2X2_FALL_PS 8.1
+`define BUF_RISE_PS 30.7
+`define BUF_FALL_PS 31.3
 `define DFF_CLK_Q_PS 36
 `define BAD_COARSE 0
 `define BAD_FINE 0
@@ -24,6 +27,8 @@
 `define NAND_FALL_PS 9.4
 `define NAND2X2_RISE_PS 10.9
 `define NAND2X2_FALL_PS 8.1
+`define BUF_RISE_PS 30.9
+`define BUF_FALL_PS 31.5
 `define DFF_CLK_Q_PS 36
 `define BAD_COARSE 0
 `define BAD_FINE 0
@@ -35,6 +40,8 @@
 `define NAND_FALL_PS 20.4
 `define NAND2X2_RISE_PS 22.3
 `define NAND2X2_FALL_PS 18.8
+`define BUF_RISE_PS 59.6
+`define BUF_FALL_PS 62.7
 `define DFF_CLK_Q_PS 76
 `define BAD_COARSE 63
 `define BAD_FINE 5
@@ -46,6 +53,8 @@
 `define NAND_FALL_PS 17.8
 `define NAND2X2_RISE_PS 22.3
 `define NAND2X2_FALL_PS 18.8
+`define BUF_RISE_PS 59.1
+`define BUF_FALL_PS 62.3
 `define DFF_CLK_Q_PS 76
 `define BAD_COARSE 63
 `define BAD_FINE 5
@@ -114,6 +123,32 @@ module tb_stagger;
     .rst_sync_n(rst_sync_bad_n)
   );
 
+  // a third hub whose tap the bench sets, to measure the taps beside the locked one
+  logic [5:0] group_probe;
+  logic       rst_sync_probe_n;
+  logic [5:0] probe_coarse = 6'(START_COARSE);
+  logic [2:0] probe_fine = 3'(START_FINE);
+
+  hb_clock_hub u_hub_probe (
+    .clk       (clk),
+    .scan_clk  (scan_clk),
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
+    .rst_n     (rst_n),
+    .clk_part0 (group_probe[0]),
+    .clk_top_a (group_probe[1]),
+    .clk_part1 (group_probe[2]),
+    .clk_part2 (group_probe[3]),
+    .clk_top_b (group_probe[4]),
+    .clk_part3 (group_probe[5]),
+    .rst_sync_n(rst_sync_probe_n)
+  );
+
+  initial begin
+    force u_hub_probe.u_loop.tap_coarse = probe_coarse;
+    force u_hub_probe.u_loop.tap_fine = probe_fine;
+  end
+
   // clocks, each stoppable low
   always begin
     #(CLK_PERIOD / 2);
@@ -134,10 +169,20 @@ module tb_stagger;
   realtime high_max [6];
   int      shift_edges [6];
   logic    measure_shift = 1'b0;
+  realtime scan_rise_time;
 
+  always @(posedge scan_clk) begin
+    scan_rise_time = $realtime;
+  end
+
+  // slot 0 against scan_clk, the other slots against slot 0
   for (genvar k = 0; k < 6; k++) begin : g_edges
     always @(posedge group[k]) begin
       rise_time[k] = $realtime;
+      if (measure_shift && k == 0) begin
+        if ($realtime - scan_rise_time < offset_min[0]) offset_min[0] = $realtime - scan_rise_time;
+        if ($realtime - scan_rise_time > offset_max[0]) offset_max[0] = $realtime - scan_rise_time;
+      end
       if (measure_shift && k > 0) begin
         if ($realtime - rise_time[0] < offset_min[k]) offset_min[k] = $realtime - rise_time[0];
         if ($realtime - rise_time[0] > offset_max[k]) offset_max[k] = $realtime - rise_time[0];
@@ -191,8 +236,11 @@ module tb_stagger;
   realtime slot_rise_bad [7];
   realtime unit_delay [7];
   realtime unit_delay_bad [7];
+  realtime slot_rise_probe [7];
+  realtime unit_delay_probe [7];
   realtime line_delay_main;
   realtime line_delay_bad;
+  realtime line_delay_probe;
 
   for (genvar k = 0; k < 7; k++) begin : g_slots
     always @(posedge u_hub.slot[k]) begin
@@ -212,7 +260,27 @@ module tb_stagger;
         for (int j = 1; j < 7; j++) line_delay_bad += unit_delay_bad[j];
       end
     end
+
+    always @(posedge u_hub_probe.slot[k]) begin
+      slot_rise_probe[k] = $realtime;
+      if (k > 0) unit_delay_probe[k] = slot_rise_probe[k] - slot_rise_probe[k-1];
+      if (k == 6) begin
+        line_delay_probe = 0;
+        for (int j = 1; j < 7; j++) line_delay_probe += unit_delay_probe[j];
+      end
+    end
   end
+
+  // Line delay less one period at a tap given as a count of fine steps. The
+  // detector samples the line's end on the edge that starts it, so this is
+  // the phase error that the loop sees.
+  task automatic probe_error(input int steps, output realtime error);
+    probe_coarse = 6'(steps / 6);
+    probe_fine = 3'(steps % 6);
+    repeat (4) @(posedge scan_clk);
+    #(SCAN_PERIOD / 4);
+    error = line_delay_probe - SCAN_PERIOD;
+  endtask
 
   // sample every group against a reference clock, mid-phase
   task automatic check_follow(input string what, input bit use_scan, input int cycles);
@@ -266,6 +334,10 @@ module tb_stagger;
     measure_shift = 1'b0;
     check({u_hub.u_loop.tap_coarse, u_hub.u_loop.tap_fine} == tap_before,
           $sformatf("tap held while shifting (%0d.%0d)", u_hub.u_loop.tap_coarse, u_hub.u_loop.tap_fine));
+    $display("      slot 0 %s rises %.1f to %.1f ps after scan_clk, through the root buffer and two multiplexers",
+             group_name[0], offset_min[0], offset_max[0]);
+    check(offset_min[0] >= 0 && offset_max[0] < SCAN_PERIOD / 4 && shift_edges[0] >= cycles - 1,
+          "slot 0 position (part0), on scan_clk's rising edge");
     for (int k = 1; k < 6; k++) begin
       $display("      slot %0d %s rises %.1f to %.1f ps after part0, target %.1f +- %.1f", k, group_name[k],
                offset_min[k], offset_max[k], k * SLOT, SLOT_TOLERANCE);
@@ -303,11 +375,16 @@ module tb_stagger;
   // main sequence
   int      cycle;
   realtime error_bad;
+  realtime error_locked;
+  realtime error_below;
+  realtime error_above;
+  int      locked_steps;
   logic [8:0] tap_locked;
 
   initial begin
-    $display("Stagger loop at %s: INV %.1f/%.1f, NAND2x1 %.1f/%.1f, NAND2x2 %.1f/%.1f ps (rise/fall)", `CORNER_NAME,
-             `INV_RISE_PS, `INV_FALL_PS, `NAND_RISE_PS, `NAND_FALL_PS, `NAND2X2_RISE_PS, `NAND2X2_FALL_PS);
+    $display("Stagger loop at %s: INV %.1f/%.1f, NAND2x1 %.1f/%.1f, NAND2x2 %.1f/%.1f, BUFx4 %.1f/%.1f ps (rise/fall)",
+             `CORNER_NAME, `INV_RISE_PS, `INV_FALL_PS, `NAND_RISE_PS, `NAND_FALL_PS, `NAND2X2_RISE_PS, `NAND2X2_FALL_PS,
+             `BUF_RISE_PS, `BUF_FALL_PS);
 
     // functional mode and reset
     $display("func mode");
@@ -352,6 +429,22 @@ module tb_stagger;
     check(line_delay_main > SCAN_PERIOD - SLOT_TOLERANCE && line_delay_main < SCAN_PERIOD + SLOT_TOLERANCE
           && (tap_high[8:3] * 6 + tap_high[2:0]) - (tap_low[8:3] * 6 + tap_low[2:0]) <= 1,
           "lock from the start tap: line within T +- 10% of T/6, tap settled to one step");
+
+    // Report the phase error of the last tap and of the taps beside it. The
+    // loop has no rule for ending on the nearer of the two taps it dithers
+    // between, so this is a figure, not a check.
+    locked_steps = tap_locked[8:3] * 6 + tap_locked[2:0];
+    probe_error(locked_steps, error_locked);
+    probe_error(locked_steps - 1, error_below);
+    probe_error(locked_steps + 1, error_above);
+    check(error_locked - (line_delay_main - SCAN_PERIOD) < 0.1 && (line_delay_main - SCAN_PERIOD) - error_locked < 0.1,
+          "probe hub repeats the locked line");
+    $display("      window ends on tap %0d.%0d, phase error %+.1f ps; tap %0d.%0d %+.1f ps, tap %0d.%0d %+.1f ps; %s",
+             tap_locked[8:3], tap_locked[2:0], error_locked, (locked_steps - 1) / 6, (locked_steps - 1) % 6,
+             error_below, (locked_steps + 1) / 6, (locked_steps + 1) % 6, error_above,
+             ((error_locked < 0 ? -error_locked : error_locked) <= (error_below < 0 ? -error_below : error_below)
+              && (error_locked < 0 ? -error_locked : error_locked) <= (error_above < 0 ? -error_above : error_above))
+             ? "nearer tap" : "farther tap");
 
     // bad input: the loop must miss T from a start outside the capture range
     error_bad = line_delay_bad - SCAN_PERIOD;
