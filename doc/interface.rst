@@ -198,11 +198,10 @@ one word per cycle, so a pass of 128 words takes 128 cycles on the bus.
 
 Latency is counted in clk cycles from the edge on which a data word is taken
 to the first edge on which its beat is valid on a stream. Without
-backpressure it is at most 16 cycles on each stream. The plan has 12 on the
-pair-pipeline stream and 13 on the export stream, because the export port
-register has a stage of its own for the route to the east edge. A pass of
-128 words then ends on both streams at most 144 cycles after its first word
-was taken.
+backpressure it is at most 16 cycles on each stream. The design has 13 on
+both streams, because each stream has a stage register of its own in front of
+its port register. A pass of 128 words then ends on both streams at most 144
+cycles after its first word was taken.
 
 The testbench reports both figures as ``latency_cycles`` (the larger of the
 two streams) and ``pass_cycles`` (from the first word taken to the last
@@ -276,12 +275,13 @@ bypassed in test mode, so ``rst_n`` acts on the next ``scan_clk`` edge.
 Slot   Group     Flops                                         Edge
 =====  ========  ============================================  ==========
 0      part0     partition u_part0                             0
-1      top A     south half of the band, heads and tails of    833 ps
-                 u_part0 and u_part1 chains
+1      top A     input side of the top up to the record        833 ps
+                 register, heads and tails of u_part0 and
+                 u_part1 chains
 2      part1     partition u_part1                             1,667 ps
 3      part2     partition u_part2                             2,500 ps
-4      top B     north half of the band, heads and tails of    3,333 ps
-                 u_part2 and u_part3 chains
+4      top B     output buffer and stream ports, heads and     3,333 ps
+                 tails of u_part2 and u_part3 chains
 5      part3     partition u_part3                             4,167 ps
 =====  ========  ============================================  ==========
 
@@ -312,6 +312,17 @@ stay low for two more periods. This keeps any staggered edge from being in
 flight while the group multiplexers switch between the staggered and the
 aligned clock. The testbench checks the rule with an assertion.
 
+Leaving test mode
+~~~~~~~~~~~~~~~~~
+
+After a shift the flops hold scan data, pipeline valid bits included. To
+leave test mode, set ``rst_n`` low, give at least two ``scan_clk`` edges with
+``scan_en`` low, and only then lower ``test_mode``. Keep ``rst_n`` low for
+the reset's minimum length on ``clk`` after that. The two edges take the
+reset through the bypass into the reset registers of the top and the
+partitions, and no memory is read or written while a partition's reset is
+low, so the memories keep what they held before the test session.
+
 Partition interface
 -------------------
 
@@ -324,7 +335,8 @@ records ``2k`` and ``2k+1`` of each beat.
 Port           Dir  Width  Function
 =============  ===  =====  ================================================
 clk            in   1      Group clock from the clock hub
-rst_n          in   1      Synchronous reset, active low, registered
+rst_n          in   1      Synchronous reset, active low, registered;
+                           no memory access while it is low
 test_mode      in   1      Test mode
 scan_en        in   1      Scan shift enable
 scan_in        in   6      Scan segment inputs

@@ -7,8 +7,8 @@ create_clock -name $clock_name -period $period [get_ports clk]
 
 # Capture mode: test logic on
 set_case_analysis 1 [get_ports test_mode]
-# Capture mode: scan flops take their functional inputs for the capture pulse
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is timed as data in capture, as at the top: it falls while the
+# test clock is held low, and the capture pulse comes after it has settled.
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 

@@ -33,9 +33,12 @@ module hb_partition
   logic reset_n_q;
   logic advance;
 
+  // Hold the pipeline still while the reset is low. After a test session
+  // the advance and slot flops hold scan data, and a memory write from them
+  // on the first functional edge would change the stored atoms.
   always_ff @(posedge clk) begin
     reset_n_q <= rst_n;
-    advance <= adv;
+    advance <= adv & rst_n;
   end
 
   // Slot state per stage. A slot holds a data word, a threshold write or
