@@ -12,12 +12,15 @@ STAGGER_SOURCES := \
   tests/cells/INVx1_ASAP7_75t_R.sv \
   tests/cells/NAND2x1_ASAP7_75t_R.sv \
   tests/cells/NAND2x2_ASAP7_75t_R.sv \
+  tests/cells/BUFx4_ASAP7_75t_R.sv \
   tests/cells/DFFHQNx1_ASAP7_75t_R.sv
 
 STAGGER_LOGS := $(STAGGER_CORNERS:%=$(STAGGER_BUILD)/%.log)
 
 .PHONY: test-stagger
 test-stagger: $(STAGGER_LOGS)
+	@for corner in $(STAGGER_CORNERS); do \
+	  grep -h "window ends on tap" $(STAGGER_BUILD)/$$corner.log | sed "s/^ */stagger: $$corner, /"; done
 	@awk '/^[0-9]+ passed, [0-9]+ failed$$/ { p += $$1; f += $$3; n++ } \
 	  END { if (n != $(words $(STAGGER_CORNERS))) { print "stagger: a corner gave no result line"; exit 1 } \
 	        printf "stagger, all corners: %d passed, %d failed\n", p, f; exit (f > 0) }' $(STAGGER_LOGS)
