@@ -68,8 +68,65 @@ verdict utilisation [expr {$utilisation >= $least && $utilisation <= $most}] \
   [format "%.1f%% of %.0f um2 (target %s%%, %s to %s%% at this stage)" $utilisation $core_area \
     $target(utilisation) $least $most]
 
-# Pin sides and the clock pin's place
+# Outline: the die's width over its height, where the level sets a range
 set die [$block getDieArea]
+if {[info exists target(aspect)]} {
+  set width [um [$die dx]]
+  set height [um [$die dy]]
+  set aspect [expr {$width / $height}]
+  lassign $target(aspect) least most
+  verdict aspect [expr {$aspect >= $least && $aspect <= $most}] \
+    [format "die %.3f x %.3f um, %.3f:1 (target %s to %s)" $width $height $aspect $least $most]
+}
+
+# Plain channels: between two partitions that face each other, or between a
+# partition and the die edge that it faces (N, S, E or W)
+proc channel_gap {first second} {
+  set box [[[ord::get_db_block] findInst $first] getBBox]
+  if {$second in {N S E W}} {
+    set die [[ord::get_db_block] getDieArea]
+    switch $second {
+      N { return [expr {[$die yMax] - [$box yMax]}] }
+      S { return [expr {[$box yMin] - [$die yMin]}] }
+      E { return [expr {[$die xMax] - [$box xMax]}] }
+      W { return [expr {[$box xMin] - [$die xMin]}] }
+    }
+  }
+  set them [[[ord::get_db_block] findInst $second] getBBox]
+  if {[$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+    return [expr {max([$them xMin] - [$box xMax], [$box xMin] - [$them xMax])}]
+  }
+  if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax]} {
+    return [expr {max([$them yMin] - [$box yMax], [$box yMin] - [$them yMax])}]
+  }
+  return ""
+}
+if {[info exists target(channels)]} {
+  set widest 0.0
+  set channel_faults {}
+  foreach pair $target(channels) {
+    lassign $pair first second
+    if {[$block findInst $first] eq "NULL" || ($second ni {N S E W} && [$block findInst $second] eq "NULL")} {
+      lappend channel_faults "$first-$second:missing"
+      continue
+    }
+    set gap [channel_gap $first $second]
+    if {$gap eq ""} {
+      lappend channel_faults "$first-$second:not facing"
+      continue
+    }
+    set gap [um $gap]
+    if {$gap < 0 || $gap > $target(channel)} {
+      lappend channel_faults [format "%s-%s:%.3f" $first $second $gap]
+    }
+    set widest [expr {max($widest, $gap)}]
+  }
+  verdict channels [expr {![llength $channel_faults]}] \
+    [format "%d channels, %.3f um at most (target %s um at most), faults: %s" [llength $target(channels)] \
+      $widest $target(channel) [lrange $channel_faults 0 5]]
+}
+
+# Pin sides and the clock pin's place
 proc side_of {box} {
   set die [[ord::get_db_block] getDieArea]
   if {[$box yMax] == [$die yMax]} { return N }

@@ -1,12 +1,12 @@
 # hb_partition floorplan and scan targets
 
 # Utilisation of the core by cells, taps and macros, in percent. The target
-# holds for the routed layout; a placed one still lacks the tree and its
-# repair, so it may lie further below.
+# holds for the routed layout within one point; a placed one still lacks the
+# tree and its repair, so it may lie further below.
 set target(utilisation) 66
 set target(utilisation,placed) {58 67}
-set target(utilisation,routed) {64 68}
-set target(utilisation,bad) {64 68}
+set target(utilisation,routed) {65 67}
+set target(utilisation,bad) {65 67}
 
 # Every signal pin on the north edge, clk within 1 um of its centre
 set target(pin_sides) {* N}

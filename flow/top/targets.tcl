@@ -1,12 +1,23 @@
 # Columbine-HB top floorplan and scan targets
 
 # Utilisation of the core by cells, taps and macros, in percent. The four
-# partitions and two memories take 72% of the 308.3 x 288.9 um die, and the
+# partitions and two memories take 70% of the 337.6 x 270.0 um die, and the
 # 88 um band adds the top's own cells at about half of its free rows, so the
 # figure lies far above a partition's.
-set target(utilisation) 86
-set target(utilisation,placed) {83 87}
-set target(utilisation,routed) {85 89}
+set target(utilisation) 85
+set target(utilisation,placed) {82 86}
+set target(utilisation,routed) {84 88}
+
+# Outline of about 1.25:1. Left and right partitions are kept apart by a
+# plain channel, and each partition sits against the die edges that it
+# faces, so every such gap is held to the channel limit.
+set target(aspect) {1.22 1.28}
+set target(channel) 10.0
+set target(channels) {
+  {u_part0 u_part1} {u_part2 u_part3}
+  {u_part0 W} {u_part0 S} {u_part1 E} {u_part1 S}
+  {u_part2 W} {u_part2 N} {u_part3 E} {u_part3 N}
+}
 
 # Force bus south, pair-pipeline stream north, export stream east, clocks,
 # reset and test west, with clk on the band's centre line

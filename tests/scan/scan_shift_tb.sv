@@ -22,6 +22,22 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
+  // Functional inputs, random while the chains shift
+`ifdef SCAN_TOP
+  logic         in_valid = 1'b0;
+  logic [2:0]   in_tag = '0;
+  logic [767:0] in_data = '0;
+  logic         pp_ready = 1'b0;
+  logic         ex_ready = 1'b0;
+`else
+  logic         adv = 1'b0;
+  logic         frc_valid = 1'b0;
+  logic [2:0]   frc_kind = '0;
+  logic [6:0]   frc_word = '0;
+  logic [191:0] frc_data = '0;
+  logic [63:0]  frc_scale = '0;
+`endif
+
   // Chain lengths and inversions from the netlist's trace
   int length [CHAINS];
   bit inverts [CHAINS];
@@ -39,16 +55,16 @@ module scan_shift_tb;
   columbine_hb u_dut (
     .clk         (1'b0),
     .rst_n       (rst_n),
-    .in_valid    (1'b0),
+    .in_valid    (in_valid),
     .in_ready    (),
-    .in_tag      (3'd0),
-    .in_data     (768'd0),
+    .in_tag      (in_tag),
+    .in_data     (in_data),
     .pp_valid    (),
-    .pp_ready    (1'b0),
+    .pp_ready    (pp_ready),
     .pp_last     (),
     .pp_data     (),
     .ex_valid    (),
-    .ex_ready    (1'b0),
+    .ex_ready    (ex_ready),
     .ex_last     (),
     .ex_data     (),
     .ex_pass_done(),
@@ -68,12 +84,12 @@ module scan_shift_tb;
     .scan_en  (scan_en),
     .scan_in  (scan_in),
     .scan_out (scan_out),
-    .adv      (1'b0),
-    .frc_valid(1'b0),
-    .frc_kind (3'd0),
-    .frc_word (7'd0),
-    .frc_data (192'd0),
-    .frc_scale(64'd0),
+    .adv      (adv),
+    .frc_valid(frc_valid),
+    .frc_kind (frc_kind),
+    .frc_word (frc_word),
+    .frc_data (frc_data),
+    .frc_scale(frc_scale),
     .upd_valid(),
     .upd_pos  (),
     .chk_valid(),
@@ -116,6 +132,29 @@ module scan_shift_tb;
     end
   endtask
 
+  // New random values on every functional input, the reset among them
+  task automatic drive_random_inputs();
+    rst_n = $urandom_range(1);
+`ifdef SCAN_TOP
+    in_valid = $urandom_range(1);
+    in_tag = $urandom;
+    for (int word = 0; word < 24; word++) begin
+      in_data[32*word +: 32] = $urandom;
+    end
+    pp_ready = $urandom_range(1);
+    ex_ready = $urandom_range(1);
+`else
+    adv = $urandom_range(1);
+    frc_valid = $urandom_range(1);
+    frc_kind = $urandom;
+    frc_word = $urandom;
+    for (int word = 0; word < 6; word++) begin
+      frc_data[32*word +: 32] = $urandom;
+    end
+    frc_scale = {$urandom, $urandom};
+`endif
+  endtask
+
   // One scan_clk period: set the inputs, sample the outputs just before the rising edge
   task automatic shift(input logic [CHAINS-1:0] bits);
     if (cycle >= MAX_CYCLES) begin
@@ -123,6 +162,9 @@ module scan_shift_tb;
     end
     #(PERIOD / 4);
     scan_in = bits;
+    if (scan_en) begin
+      drive_random_inputs();
+    end
     for (int k = 0; k < CHAINS; k++) begin
       sent[k][cycle] = bits[k];
     end
@@ -136,6 +178,34 @@ module scan_shift_tb;
     scan_clk = 1'b0;
   endtask
 
+  // Watchers on every scan flop and clock gate, written from the netlist
+  scan_cut_watch u_cut_watch ();
+
+  // Every scan flop and clock gate watched and checked in shift, and none of
+  // them wrong
+  task automatic check_cut(input int flops_traced);
+    $display("shift cut: %0d scan flops watched of %0d traced, %0d checked on %0d edges, %0d mismatches at %0d flops",
+             scan_cut_pkg::flops_watched, flops_traced, scan_cut_pkg::flops_checked, scan_cut_pkg::flop_edges,
+             scan_cut_pkg::flop_mismatches, scan_cut_pkg::flops_wrong);
+    $display("shift cut: D differed from SI on %0d of those edges, at %0d flops",
+             scan_cut_pkg::flop_edges_against_d, scan_cut_pkg::flops_against_d);
+    $display("shift cut: %0d clock gates watched, %0d checked on %0d edges, %0d mismatches at %0d gates",
+             scan_cut_pkg::gates_watched, scan_cut_pkg::gates_checked, scan_cut_pkg::gate_edges,
+             scan_cut_pkg::gate_mismatches, scan_cut_pkg::gates_wrong);
+    $display("shift cut: ENA was low on %0d of those edges, at %0d gates",
+             scan_cut_pkg::gate_edges_disabled, scan_cut_pkg::gates_disabled);
+    check(scan_cut_pkg::flops_watched == flops_traced && scan_cut_pkg::flops_checked == flops_traced
+          && scan_cut_pkg::flop_edges_against_d > 0 && scan_cut_pkg::flop_mismatches == 0,
+          $sformatf("shift cut, scan flops: %0d of %0d checked, %0d wrong, D unlike SI on %0d edges",
+                    scan_cut_pkg::flops_checked, flops_traced, scan_cut_pkg::flops_wrong,
+                    scan_cut_pkg::flop_edges_against_d));
+    check(scan_cut_pkg::gates_checked == scan_cut_pkg::gates_watched
+          && scan_cut_pkg::gate_edges_disabled > 0 && scan_cut_pkg::gate_mismatches == 0,
+          $sformatf("shift cut, clock gates: %0d of %0d checked, %0d wrong, ENA low on %0d edges",
+                    scan_cut_pkg::gates_checked, scan_cut_pkg::gates_watched, scan_cut_pkg::gates_wrong,
+                    scan_cut_pkg::gate_edges_disabled));
+  endtask
+
   task automatic idle(input int periods);
     #(PERIOD * periods);
   endtask
@@ -144,6 +214,7 @@ module scan_shift_tb;
   task automatic set_scan_en(input logic value);
     idle(2);
     scan_en = value;
+    scan_cut_pkg::shift_mode = value;
     idle(2);
   endtask
 
@@ -177,6 +248,7 @@ module scan_shift_tb;
   initial begin
     string path;
     int seed;
+    int flops;
     int start;
     int walk_start;
     logic [CHAINS-1:0] bits;
@@ -241,6 +313,14 @@ module scan_shift_tb;
     for (int k = 0; k < CHAINS; k++) begin
       $display("chain %0d: %0d flops, %s", k, length[k], inverts[k] ? "inverts" : "keeps polarity");
     end
+
+    // Hold the shift-mode cut over the whole run
+    flops = 0;
+    for (int k = 0; k < CHAINS; k++) begin
+      flops += length[k];
+    end
+    check_cut(flops);
+
     if (failed > 0) $error("scan shift found %0d failures", failed);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
