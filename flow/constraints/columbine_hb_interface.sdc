@@ -145,9 +145,11 @@ set_max_delay 7500 -ignore_clock_latency -through $line_end -to $detector
 set_false_path -hold -through $line_end -to $detector
 
 # The synchronizer's first stage samples rst_n in every mode, and rst_n is
-# asynchronous to every clock, test clock included. Bound its arrival and
-# check no hold there. In test modes the bypass also takes rst_n straight to
-# the reset registers, and those paths keep the test port budget.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n] \
+# asynchronous to every clock, test clock included. Bound its arrival to a
+# period of the mode's clock, which in test modes includes the port's test
+# budget, and check no hold there. In test modes the bypass also takes rst_n
+# straight to the reset registers, and those paths keep the test port budget.
+set reset_bound [expr {$mode in {shift capture} ? 5000 : 740.7}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n] \
   -to [get_pins u_hub.u_reset_sync.stage1*/D]
 set_false_path -hold -from [get_ports rst_n] -to [get_pins u_hub.u_reset_sync.stage1*/D]
