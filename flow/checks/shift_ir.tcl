@@ -40,21 +40,38 @@ foreach lib $::env(IR_LIBS) {
 }
 read_db $::env(IR_ODB)
 
-# Refuse cells whose supply pins reach no net, since they would draw nothing
+# Refuse cells whose supply pins reach no supply net, since they would draw
+# nothing
 set misses {}
 set floating {}
+set instances 0
 foreach instance [[ord::get_db_block] getInsts] {
+  incr instances
   foreach iterm [$instance getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend floating [$instance getName]
-      break
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      dict set floating [$instance getName] 1
     }
   }
 }
-if {[llength $floating]} {
-  puts "shift_ir.tcl: [llength $floating] cells have a supply pin on no net, such as [join [lrange $floating 0 4] {, }]"
-  lappend misses "supply_pins [llength $floating] cells"
+puts "shift_ir.tcl: [expr {$instances - [dict size $floating]}] of $instances instances have every supply pin on a supply net"
+if {[dict size $floating]} {
+  puts "shift_ir.tcl: [dict size $floating] cells have a supply pin on no supply net, such as\
+    [join [lrange [dict keys $floating] 0 4] {, }]"
+  lappend misses "supply_pins [dict size $floating] cells"
 }
+
+# Count the latches among them
+set latches [all_registers -cells -level_sensitive]
+set loose [lmap latch $latches {
+  expr {[dict exists $floating [get_full_name $latch]] ? [get_full_name $latch] : [continue]}
+}]
+puts "shift_ir.tcl: [expr {[llength $latches] - [llength $loose]}] of [llength $latches] latches have every supply pin\
+  on a supply net[expr {[llength $loose] ? ", not [join $loose {, }]" : ""}]"
+
+# Read the extracted wires, or estimate them before routing
 if {[string trim $::env(IR_SPEF)] ne ""} {
   read_spef $::env(IR_SPEF)
   puts "shift_ir.tcl: parasitics from $::env(IR_SPEF)"
