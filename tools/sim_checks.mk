@@ -47,19 +47,20 @@ for miss in $(3); do grep -Eq "^  miss  $$miss( |$$)" $(2) || { echo "$@: $$miss
 @echo "$@: the check failed its bad case, as it must"
 endef
 
-.PHONY: check-slvt check-hold check-chains check-slvt-bad check-hold-bad check-chains-bad \
+.PHONY: check-slvt check-hold check-chains check-slvt-bad check-hold-bad check-hold-classes-bad check-chains-bad \
   check-chains-top-bad check-levels test-scan-partition test-scan-partition-broken test-scan-top \
-  test-scan-top-broken
+  test-scan-top-broken test-scan-cut-bad
 
 # SLVT share at each level and in total
 check-slvt:
 	$(check_inputs)
 	$(CHECKS_PYTHON) $(CHECKS)/slvt_share.py $(check_levels) $(check_lefs) | tee $(CHECKS_BUILD)/slvt.log
 
-# Hold buffer area at each level and over all levels
+# Hold buffer area at each level and over all levels, and the top's by endpoint
 check-hold:
 	$(check_inputs)
-	$(CHECKS_PYTHON) $(CHECKS)/hold_area.py $(check_levels) $(check_synth) $(check_lefs) | tee $(CHECKS_BUILD)/hold.log
+	@$(CHECKS_PYTHON) $(CHECKS)/hold_area.py $(check_levels) $(check_synth) $(check_lefs) > $(CHECKS_BUILD)/hold.log 2>&1; \
+	  status=$$?; cat $(CHECKS_BUILD)/hold.log; exit $$status
 
 # Scan chains of the partition, then of the top through the partition's segments
 check-chains:
@@ -80,6 +81,13 @@ check-slvt-bad:
 check-hold-bad:
 	$(call check_fails,$(CHECKS_PYTHON) $(CHECKS)/hold_area.py tests/cases/hold_bad.v --synth tests/cases/hold_bad_synth.v,$(CHECKS_BUILD)/cases/hold.log,hold_bad 'all levels')
 
+# A top with a hold buffer at each endpoint class and one that drives nothing
+check-hold-classes-bad:
+	$(call check_fails,$(CHECKS_PYTHON) $(CHECKS)/hold_area.py tests/cases/hold_top_bad.v --lef tests/cases/chains_block.lef,$(CHECKS_BUILD)/cases/hold_top.log,hold_classes 'all levels')
+	@for class in "chain crossings between groups .* 2 " "chain inside one group .* 1 " "scan ports .* 1 " \
+	  "partition boundary .* 1 " "functional inside the top .* 1 "; do \
+	  grep -Eq "^    $$class" $(CHECKS_BUILD)/cases/hold_top.log || { echo "$@: no line '$$class'"; exit 1; }; done
+
 check-chains-bad:
 	$(call check_fails,$(CHECKS_PYTHON) $(CHECKS)/scan_chains.py tests/cases/chains_bad.v,$(CHECKS_BUILD)/cases/chains.log,chains chain_balance unchained)
 
@@ -89,7 +97,8 @@ check-chains-top-bad:
 	@grep -q "^  apart 1 flops" $(CHECKS_BUILD)/cases/chains_top.log || { echo "$@: the loop flop was not listed apart"; exit 1; }
 
 # Every check on the layouts and on its bad cases
-check-levels: check-slvt check-hold check-chains check-slvt-bad check-hold-bad check-chains-bad check-chains-top-bad
+check-levels: check-slvt check-hold check-chains check-slvt-bad check-hold-bad check-hold-classes-bad check-chains-bad \
+  check-chains-top-bad
 
 # Scan shift simulation
 
@@ -109,17 +118,22 @@ $(SCAN_BUILD)/cells/cells.f:
 # Trace the chains for the bench, run it and keep its log:
 # $(call scan_shift,NAME,NETLISTS,TRACE_ARGS,DEFINES)
 # The bench prints "N passed, N failed" last; the run passes only when the
-# simulator exits 0 and that line shows no failure.
+# simulator exits 0 and that line shows no failure. Besides the chains, the
+# bench holds the shift-mode cut on every scan flop and clock gate, through
+# watchers written from the netlists.
 define scan_shift
 @$(CHECKS_PYTHON) $(CHECKS)/scan_chains.py $(3) --describe $(SCAN_BUILD)/$(1)_chains.txt > $(SCAN_BUILD)/$(1)_trace.log 2>&1; \
   status=$$?; tail -n 8 $(SCAN_BUILD)/$(1)_trace.log; \
   if [ $$status -gt 1 ]; then echo "$@: the chains could not be traced"; exit 1; fi
-@{ cat $(SCAN_BUILD)/cells/cells.f; printf '%s\n' $(SCAN_MACROS) $(2) tests/scan/scan_shift_tb.sv; } > $(SCAN_BUILD)/$(1).f
+@$(CHECKS_PYTHON) tests/scan/scan_cut_watch.py $(lastword $(2)) $(if $(word 2,$(2)),--partition $(firstword $(2))) \
+  --out $(SCAN_BUILD)/$(1)_watch.sv || { echo "$@: the scan flops and clock gates could not be listed"; exit 1; }
+@{ cat $(SCAN_BUILD)/cells/cells.f; printf '%s\n' $(SCAN_MACROS) $(2) tests/scan/scan_cut.sv $(SCAN_BUILD)/$(1)_watch.sv \
+  tests/scan/scan_shift_tb.sv; } > $(SCAN_BUILD)/$(1).f
 @echo "$@: shift simulation of $(lastword $(2))"
 @timeout $(CHECKS_TIMEOUT) poppy sim -nospecify --timescale 1ns/1ps --threads $(CHECKS_THREADS) \
   --build-threads $(CHECKS_THREADS) -f $(SCAN_BUILD)/$(1).f --top scan_shift_tb $(4) \
   +chains=$(SCAN_BUILD)/$(1)_chains.txt +seed=$(SCAN_SEED) > $(SCAN_BUILD)/$(1).log 2>&1; \
-  echo $$? > $(SCAN_BUILD)/$(1).status; grep -v "^  chain" $(SCAN_BUILD)/$(1).log | tail -n 12
+  echo $$? > $(SCAN_BUILD)/$(1).status; grep -v "^  chain" $(SCAN_BUILD)/$(1).log | tail -n 14
 endef
 
 scan_passed = test "$$(cat $(SCAN_BUILD)/$(1).status)" = 0 && tail -n 1 $(SCAN_BUILD)/$(1).log | grep -Eq '^[0-9]+ passed, 0 failed$$'
@@ -138,6 +152,20 @@ test-scan-partition-broken: $(SCAN_BUILD)/cells/cells.f
 	@tail -n 1 $(SCAN_BUILD)/hb_partition_broken.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' \
 	  || { echo "$@: the bench did not run to its end or did not find the broken chain"; exit 1; }
 	@echo "$@: the bench failed the broken chain, as it must"
+
+# A small partition with one scan flop and one clock gate whose SE is tied
+# low. The bench must find the shift-mode cut broken at exactly those two.
+test-scan-cut-bad: $(SCAN_BUILD)/cells/cells.f
+	@mkdir -p $(SCAN_BUILD)
+	$(call scan_shift,scan_cut_bad,tests/cases/scan_cut_bad.v,tests/cases/scan_cut_bad.v,)
+	@grep "^  cut: " $(SCAN_BUILD)/scan_cut_bad.log || true
+	@tail -n 1 $(SCAN_BUILD)/scan_cut_bad.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' \
+	  || { echo "$@: the bench did not run to its end or did not fail"; exit 1; }
+	@test "$$(cat $(SCAN_BUILD)/scan_cut_bad.status)" != 0 || { echo "$@: the simulator exited 0"; exit 1; }
+	@for kind in "scan flops" "clock gates"; do \
+	  grep -Eq "^FAIL: shift cut, $$kind: [0-9]+ of [0-9]+ checked, 1 wrong, " $(SCAN_BUILD)/scan_cut_bad.log \
+	    || { echo "$@: the cut was not found broken at exactly one of the $$kind"; exit 1; }; done
+	@echo "$@: the bench failed the shift-mode cut at the flop and the gate, as it must"
 
 test-scan-top: $(SCAN_BUILD)/cells/cells.f
 	@test -f $(CHECK_TOP_NETLIST) || { echo "$@: no top netlist $(CHECK_TOP_NETLIST)"; exit 1; }

@@ -29,8 +29,9 @@ SCRIPTS_TOP_COPY := $(SCRIPTS_BUILD)/top
 SCRIPTS_PARTITION_COPY := $(SCRIPTS_BUILD)/partition
 scripts_copy = mkdir -p $(2) && { cmp -s $(1) $(2)/$(notdir $(3)) || cp $(1) $(2)/$(notdir $(3)); }
 
-.PHONY: scripts-inputs check-flat-timing check-flat-timing-bad check-stagger-layout \
-  check-stagger-layout-bad check-shift-ir check-shift-ir-bad check-signoff-scripts
+.PHONY: scripts-inputs check-flat-timing check-flat-timing-bad check-flat-timing-ports-bad check-stagger-layout \
+  check-stagger-layout-bad check-stagger-detector-bad check-shift-ir check-shift-ir-bad check-shift-ir-supply-bad \
+  check-signoff-scripts
 
 # Copy the partition's final netlist, parasitics and database, and the top's
 # netlist and parasitics, written from its database where it is not final
@@ -85,8 +86,13 @@ check-flat-timing: scripts-inputs
 	  $(call flat_env,$(corner)) FLAT_MODE=$(mode) FLAT_CORNER=$(corner) \
 	  FLAT_SDC=flow/constraints/$(SCRIPTS_TOP)_$(mode).sdc FLAT_OUT=$(SCRIPTS_BUILD)/flat \
 	    $(scripts_run) $(SCRIPTS)/flat_timing.tcl > $(SCRIPTS_BUILD)/flat/$(mode)_$(corner).log 2>&1 || status=1; \
-	  grep -E "^  (setup|hold|miss) |^flat_timing.tcl: [0-9]|hold inside|^[a-z_]+ +[-0-9.]+$$" \
+	  grep -E "^  (setup|hold|miss) |^    (setup|hold) |^flat_timing.tcl: |^  across|hold inside|^[a-z_]+ +[-0-9.]+$$" \
 	    $(SCRIPTS_BUILD)/flat/$(mode)_$(corner).log || tail -5 $(SCRIPTS_BUILD)/flat/$(mode)_$(corner).log;)) \
+	printf '%-7s %-6s %9s %6s %9s %6s %14s %14s\n' mode corner setup ends hold ends "boundary setup" "boundary hold"; \
+	$(foreach corner,$(SCRIPTS_CORNERS),$(foreach mode,$(SCRIPTS_MODES), \
+	  grep -h "^result " $(SCRIPTS_BUILD)/flat/$(mode)_$(corner).log \
+	    | awk '{printf "%-7s %-6s %9s %6s %9s %6s %14s %14s\n", $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9}' \
+	    || echo "$(mode)    $(corner)  no result";)) \
 	if [ $$status -ne 0 ]; then echo "$@: missed or could not run; see $(SCRIPTS_BUILD)/flat/"; exit 1; fi
 	@echo "$@: every mode met setup and hold at both corners"
 
@@ -95,30 +101,60 @@ check-flat-timing-bad:
 	  FLAT_TOP_SPEF=tests/cases/flat_bad_top.spef FLAT_PARTITION=flat_bad_block \
 	  FLAT_PARTITION_NETLIST=tests/cases/flat_bad_block.v FLAT_PARTITION_SPEF=tests/cases/flat_bad_block.spef \
 	  FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_bad.sdc FLAT_OUT=$(SCRIPTS_BUILD)/cases \
-	  $(scripts_run) $(SCRIPTS)/flat_timing.tcl,$(SCRIPTS_BUILD)/cases/flat_timing.log,setup_func_slow hold_func_slow)
+	  $(scripts_run) $(SCRIPTS)/flat_timing.tcl,$(SCRIPTS_BUILD)/cases/flat_timing.log,setup_func_slow hold_func_slow \
+	  boundary_setup_into_func_slow boundary_hold_into_func_slow)
 
-# Stagger of the shift groups on the flat layout at each corner
+# Port delays counted from the mean arrival at the top's own registers, which
+# sit behind four clock buffers while the block's register is on the bare
+# clock, and from a generated clock's root on
+check-flat-timing-ports-bad:
+	$(call scripts_fail,$(call flat_env,slow) FLAT_TOP=flat_ports_bad_top FLAT_TOP_NETLIST=tests/cases/flat_ports_bad_top.v \
+	  FLAT_TOP_SPEF=tests/cases/flat_ports_bad_top.spef FLAT_PARTITION=flat_bad_block \
+	  FLAT_PARTITION_NETLIST=tests/cases/flat_bad_block.v FLAT_PARTITION_SPEF=tests/cases/flat_bad_block.spef \
+	  FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=tests/cases/flat_ports_bad.sdc FLAT_OUT=$(SCRIPTS_BUILD)/cases \
+	  $(scripts_run) $(SCRIPTS)/flat_timing.tcl,$(SCRIPTS_BUILD)/cases/flat_ports.log,setup_func_slow)
+	@grep -q "^flat_timing.tcl: ports of clk count from its mean arrival at 2 top registers," $(SCRIPTS_BUILD)/cases/flat_ports.log \
+	  || { echo "$@: the ports were not counted from the top's own two registers"; exit 1; }
+	@grep -q "^flat_timing.tcl: ports of clk_echo count from .* at its root$$" $(SCRIPTS_BUILD)/cases/flat_ports.log \
+	  || { echo "$@: the generated clock's port was not counted from its root on"; exit 1; }
+
+# Stagger of the shift groups on the flat layout at each corner. The typical
+# corner is measured too, since shift mode is timed there with its own tap.
 
 SCRIPTS_HUB_RTL ?= rtl/clock/hb_clock_hub.sv
 SCRIPTS_SCAN_PERIOD := 5000
+SCRIPTS_STAGGER_CORNERS := slow typical fast
 
 stagger_env = $(call flat_env,$(1)) STAGGER_CORNER=$(1) STAGGER_PERIOD=$(SCRIPTS_SCAN_PERIOD)
+stagger_taps = $$(sed -n 's/^$(1) case analysis at [a-z]*: //p' $(foreach corner,$(SCRIPTS_STAGGER_CORNERS),$(SCRIPTS_BUILD)/stagger/$(corner).log) | paste -sd' ')
 
 check-stagger-layout: scripts-inputs
 	@mkdir -p $(SCRIPTS_BUILD)/stagger
 	@status=0; \
-	$(foreach corner,$(SCRIPTS_CORNERS), \
+	$(foreach corner,$(SCRIPTS_STAGGER_CORNERS), \
 	  echo "$@: $(corner)"; \
 	  $(call stagger_env,$(corner)) STAGGER_HUB_RTL=$(SCRIPTS_HUB_RTL) \
 	    $(scripts_run) $(SCRIPTS)/stagger.tcl > $(SCRIPTS_BUILD)/stagger/$(corner).log 2>&1 || status=1; \
 	  grep -v "^read \|^wrote \|^  tap \|^\[" $(SCRIPTS_BUILD)/stagger/$(corner).log;) \
+	echo "taps where the loop locks, for the shift mode's case analysis:"; \
+	echo "  lassign [dict get {$(call stagger_taps,shift)} \$$role] coarse fine"; \
+	if grep -q "^line alone case analysis" $(SCRIPTS_BUILD)/stagger/*.log; then \
+	  echo "taps where the line alone adds up to one period, once the detector is clocked from its input:"; \
+	  echo "  lassign [dict get {$(call stagger_taps,line alone)} \$$role] coarse fine"; fi; \
 	if [ $$status -ne 0 ]; then echo "$@: missed or could not run; see $(SCRIPTS_BUILD)/stagger/"; exit 1; fi
-	@echo "$@: the stagger met its targets at both corners"
+	@echo "$@: the stagger met its targets at every corner"
 
 # A hub whose start tap puts the line past one and a half periods
 check-stagger-layout-bad: scripts-inputs
 	$(call scripts_fail,$(call stagger_env,slow) STAGGER_HUB_RTL=tests/cases/stagger_start_bad.sv \
 	  $(scripts_run) $(SCRIPTS)/stagger.tcl,$(SCRIPTS_BUILD)/cases/stagger.log,start_tap)
+
+# The top with its phase detector clocked one slot after the line's input
+check-stagger-detector-bad: scripts-inputs
+	@mkdir -p $(SCRIPTS_BUILD)/cases
+	@python3 -B $(SCRIPTS)/late_detector.py $(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).v $(SCRIPTS_BUILD)/cases/late_detector.v
+	$(call scripts_fail,$(call stagger_env,slow) FLAT_TOP_NETLIST=$(SCRIPTS_BUILD)/cases/late_detector.v \
+	  STAGGER_HUB_RTL=$(SCRIPTS_HUB_RTL) $(scripts_run) $(SCRIPTS)/stagger.tcl,$(SCRIPTS_BUILD)/cases/stagger_detector.log,detector_clock)
 
 # Shift-workload IR drop: the partition on its own grid, then the top with
 # each partition instance drawing that power. The supply is the typical
@@ -133,7 +169,7 @@ ir_partition = $(ir_env) IR_LEVEL=partition IR_ODB=$(SCRIPTS_PARTITION_COPY)/$(S
   IR_SPEF=$(SCRIPTS_PARTITION_COPY)/$(SCRIPTS_PARTITION).spef IR_SDC=flow/constraints/$(SCRIPTS_PARTITION)_shift.sdc \
   IR_LIBS="$(call asap7_corner_libs,typical,$(PARTITION_VT)) $(PARTITION_MACRO_LIBS)" IR_OUT=$(SCRIPTS_IR)/partition \
   $(scripts_run) $(SCRIPTS)/shift_ir.tcl
-ir_top = $(ir_env) IR_LEVEL=top IR_ODB=$(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).odb \
+ir_top = $(ir_env) IR_LEVEL=top IR_ODB=$(or $(3),$(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).odb) \
   IR_SPEF="$(if $(filter final:%,$(shell cat $(SCRIPTS_TOP_COPY)/source.txt 2>/dev/null)),$(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).spef)" \
   IR_SDC=flow/constraints/$(SCRIPTS_TOP)_shift.sdc \
   IR_LIBS="$(call asap7_corner_libs,typical,$(TOP_VT)) $(ASAP7_LIB_DIR)/fakeram7_64x256.lib $(SCRIPTS_PARTITION_COPY)/$(SCRIPTS_PARTITION)_typical.lib" \
@@ -164,6 +200,16 @@ check-shift-ir: $(SCRIPTS_IR)/partition/partition.txt $(SCRIPTS_BUMPS)
 check-shift-ir-bad: $(SCRIPTS_IR)/partition/partition.txt
 	$(call scripts_fail,$(call ir_top,tests/cases/shift_ir_bumps_bad.toml,$(SCRIPTS_BUILD)/cases/ir),$(SCRIPTS_BUILD)/cases/shift_ir.log,ir_VDD ir_VSS)
 
+# The top with its latches cut off the supply
+check-shift-ir-supply-bad: $(SCRIPTS_IR)/partition/partition.txt $(SCRIPTS_BUMPS)
+	@mkdir -p $(SCRIPTS_BUILD)/cases
+	@CUT_ODB=$(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).odb CUT_OUT=$(SCRIPTS_BUILD)/cases/supply_cut.odb \
+	  $(scripts_run) tests/cases/supply_cut_bad.tcl > $(SCRIPTS_BUILD)/cases/supply_cut.log 2>&1 \
+	  || { tail -5 $(SCRIPTS_BUILD)/cases/supply_cut.log; exit 1; }
+	$(call scripts_fail,$(call ir_top,$(SCRIPTS_BUMPS),$(SCRIPTS_BUILD)/cases/ir_supply,$(SCRIPTS_BUILD)/cases/supply_cut.odb),$(SCRIPTS_BUILD)/cases/shift_ir_supply.log,supply_pins)
+	@grep -q "^shift_ir.tcl: 0 of [1-9][0-9]* latches have every supply pin on a supply net, not " $(SCRIPTS_BUILD)/cases/shift_ir_supply.log \
+	  || { echo "$@: the cut latches were not named"; exit 1; }
+
 # Every script on the layouts and on its bad input
-check-signoff-scripts: check-flat-timing check-flat-timing-bad check-stagger-layout check-stagger-layout-bad \
-  check-shift-ir check-shift-ir-bad
+check-signoff-scripts: check-flat-timing check-flat-timing-bad check-flat-timing-ports-bad check-stagger-layout \
+  check-stagger-layout-bad check-stagger-detector-bad check-shift-ir check-shift-ir-bad check-shift-ir-supply-bad
