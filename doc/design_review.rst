@@ -211,7 +211,13 @@ what has been run, on the commit that the README names.
      - Stagger simulation at SS and FF (final tap and its neighbours), and
        the stagger measurement on the routed top with the taps computed from
        the routed database.
-     - open
+     - partly met. The detector gives only the sign of the phase, so the
+       loop cannot tell which of the two taps around one period is nearer,
+       and the simulation ends on the farther one at FF (+8.5 ps against
+       -2.0 ps) and at SS with wire loads (-14.8 against +13.3 ps). The cost
+       is at most one fine step (21.6 ps at SS, 10.5 ps at FF), which the
+       83.3 ps tolerance must hold together with the tree mismatch. The
+       routed measurement is open
    * - R13
      - In shift, top A clocks in slot 1 and top B in slot 4, so against one
        mean of all ``scan_clk`` sinks every functional port register of the
@@ -234,7 +240,9 @@ what has been run, on the commit that the README names.
      - The top's flops are split between top A and top B by count, not
        strictly by the band's halves.
      - Scan chain check on the stitched netlists.
-     - open
+     - split made: top A 10,106 and top B 10,287 of 45,377 scan flops
+       (22.3% and 22.7%) in the synthesized netlist; the chain check on the
+       routed top is open
    * - R15
      - At the measured 122 mW per partition (about 8 W/mm2), each VDD bump
        feeds about 57 mA, and a mesh like the kit's reference on M8 and M9

@@ -17,6 +17,8 @@ p2          hb_partition  final (GDS)         -46.7     -21,639   +16.1    1    
 p3          hb_partition  final (GDS)         +13.9     0         +13.4    1         0      6,874        65.4%
 p4          hb_partition  final (GDS)         +8.5      0         +24.5    n/a       3      6,879        65.5%
 p5          hb_partition  final (GDS)         +13.4     0         +13.2    2         0      6,887        65.5%
+p6          hb_partition  final (GDS)         +6.0      0         +7.3     0         0      6,906        66.2%
+p7          hb_partition  final (GDS)         +3.9      0         +12.9    0         0      6,877        66.0%
 t1          columbine_hb  placement           +18.8     0         +18.7    n/a       n/a    9,979        74%
 t2          columbine_hb  clock tree          -196.5    -5,748    +10.2    n/a       n/a    10,807       80%
 t3          columbine_hb  placement           -268.3    -235,070  +17.4    n/a       n/a    10,374       n/a
@@ -215,3 +217,66 @@ The flow gate reads, with extracted wires:
 The die of t8 is 308.3 x 288.9 um (1.07:1). Setup slack and cell area in
 the t8 row are the gate's; the flow's own report after routing read
 -120.0 ps on its estimate. No whole sign-off run has judged the top.
+
+The partition at 1.25:1 (p6 and p7)
+-----------------------------------
+
+Run p6 took the partition to its new outline, 166.752 x 90.99 um, which the
+specification derives from p5's placed area at 66% and the 88 um band
+(section Floorplan, Partition outline). Only the die and core changed. The
+macro, pin and grid scripts find their places from the core, so the three
+axis columns grew from 50 to 54.9 um and the rows between the memories and
+the port edge shrank from 64.7 to 55.2 um. It routed in six minutes at six
+threads with no overflow and no router violation, at 66.2%. A whole sign-off
+run on it (`signoff run signoff/hb_partition.toml`, 38 minutes at four
+threads) gave SIGNOFF PASS with 29 checks passed:
+
+::
+
+  PASS  slack        54 of 54 items passed, 1159 s
+  PASS  ir           2 of 2 items passed, 1602 s
+          drop/VDD: 0.29743 % (at most 0.5), 2.08 mV at clkbuf_leaf_28_clk (121.878, 33.21)
+          drop/VSS: 0.37757 % (at most 0.5), 2.64 mV at clkbuf_leaf_15_clk (67.014, 32.94)
+  figures: setup_slack_ns=0.011142 hold_slack_ns=0.006305 power_mw=122.14 die_area_um2=15173
+  SIGNOFF PASS hb_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=============  ==========  ==========
+Figure         p5          p6
+=============  ==========  ==========
+die            152.1 x     166.8 x
+               100.4 um    91.0 um
+utilisation    65.5%       66.2%
+setup (SS)     +13.1 ps    +11.1 ps
+hold           +12.5 ps    +6.3 ps
+IR (VSS)       0.38%       0.38%
+=============  ==========  ==========
+
+Sign-off's gate simulation of the top's routed run t8 then failed the
+``testmode`` run from two of its four start states: after the test session
+the positions read back differed from the model. After a shift the
+partition's advance and slot flops hold scan data, and on the first
+functional edge after ``test_mode`` fell they wrote that data into the
+position memories, before the reset had cleared the pipeline. Run p7 holds
+the partition's registered advance low while its reset port is low, and the
+interface now gives the sequence for leaving test mode (two ``scan_clk``
+edges with ``rst_n`` low and ``scan_en`` low before ``test_mode`` falls).
+p7 routes with +3.9 ps setup and +12.9 ps hold at the flow gate, at 66.0%.
+
+A whole sign-off run on p7 (`signoff run signoff/hb_partition.toml`, 41
+minutes at four threads) gave SIGNOFF PASS with 29 checks passed, among them
+gatesim from all four start states of every bench run:
+
+::
+
+  PASS  ir           2 of 2 items passed, 1735 s
+          drop/VDD: 0.25971 % (at most 0.5), 1.82 mV at u_vel_y.u_macro (78.496, 18.048)
+          drop/VSS: 0.38 % (at most 0.5), 2.66 mV at clkbuf_0__06836_ (67.014, 10.26)
+  PASS  gatesim      24 of 24 items passed, 2259 s
+  figures: synth_cells=39597 die_area_um2=15173 power_mw=122.11 setup_slack_ns=0.011613 hold_slack_ns=0.012706
+  SIGNOFF PASS hb_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Synthesis gives 39,597 cells, 798 fewer than p6. The cause was not looked
+into; sign-off's rtl and equiv checks passed on the new netlist. The partition's
+capture constraints were then changed to time ``scan_en`` as data, as the
+top's do, and sign-off's slack, clocks, electrical, exceptions and
+constrained checks on p7 passed with them (`--only`, 6 minutes).
