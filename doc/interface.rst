@@ -269,7 +269,11 @@ clocked in six groups whose edges fall in six slots T/6 apart, to spread
 the supply current of the tester's shift. In capture every group takes
 ``scan_clk`` through its bypass, aligned. Every scan flop has a synchronous
 reset or none, so the reset plays no part in shift. The reset synchronizer is
-bypassed in test mode, so ``rst_n`` acts on the next ``scan_clk`` edge.
+bypassed in test mode, so ``rst_n`` acts on the next ``scan_clk`` edge. With
+``scan_en`` low, ``in_ready`` is 0 after the first ``scan_clk`` edge at which
+``rst_n`` is seen high and 1 after the second. Words taken in capture are
+processed without any memory access, so the beats they produce carry no
+stored position, velocity or reference.
 
 =====  ========  ============================================  ==========
 Slot   Group     Flops                                         Edge

@@ -114,6 +114,10 @@ module columbine_hb_tb;
   // random words and readies while the block runs on scan_clk
   bit      test_traffic;
 
+  // beats taken in test mode, and the first of them
+  int            test_beats [2];
+  logic [1023:0] test_first [2];
+
   // scan_en rule monitor
   bit      scan_rule_armed;
   realtime scan_clk_fall_time;
@@ -905,6 +909,92 @@ module columbine_hb_tb;
     end
   endtask
 
+  // Release the reset in test mode and time in_ready. The bypass leaves the
+  // distribution register and the register behind in_ready between rst_n
+  // and the port, so in_ready must rise after the second scan_clk edge.
+  task automatic check_test_release(int count);
+    rst_n = 1'b1;
+    for (int k = 1; k <= count; k++) begin
+      scan_pulses(1);
+      if (k == 1 && in_ready !== 1'b0) begin
+        fail($sformatf("in_ready %b after the first scan_clk edge with rst_n high in test mode, before the second",
+                       in_ready));
+      end
+      if (k == 2 && in_ready !== 1'b1) begin
+        fail($sformatf("in_ready %b after the second scan_clk edge with rst_n high in test mode", in_ready));
+      end
+    end
+  endtask
+
+  // position fields of the eight records of a beat
+  localparam logic [1023:0] POSITION_BITS = {8{{32'd0, {96{1'b1}}}}};
+
+  // Compare a beat taken in test mode with the first beat of the check
+  function automatic void check_test_beat(int s, logic valid, logic [1023:0] data);
+    string name;
+    name = (s == PP) ? "pp" : "ex";
+    if (valid !== 1'b1) begin
+      return;
+    end
+    if (test_beats[s] == 0) begin
+      test_first[s] = data;
+    end else if (((data ^ test_first[s]) & POSITION_BITS) !== '0) begin
+      for (int i = 0; i < 8; i++) begin
+        if (data[128 * i +: 96] !== test_first[s][128 * i +: 96]) begin
+          $display("%s beat %0d record %0d: position %h, first beat %h", name, test_beats[s], i,
+                   data[128 * i +: 96], test_first[s][128 * i +: 96]);
+        end
+      end
+      fail($sformatf("%s: beat %0d in test mode differs in position from the first, so a memory was read",
+                     name, test_beats[s]));
+    end
+    test_beats[s]++;
+  endfunction
+
+  // Send equal FORCE words of zero force in capture, from a reset. No memory
+  // is read in test mode, so no beat can carry an atom's stored position or
+  // velocity, and every beat must hold the positions of the first.
+  task automatic check_test_records(int words);
+    int sent;
+    int pulses;
+
+    // clear the words in flight
+    check_test_reset();
+    rst_n = 1'b1;
+    in_tag = 3'd0;
+    in_data = '0;
+    pp_ready = 1'b1;
+    ex_ready = 1'b1;
+
+    // offer the words and take every beat on both streams
+    sent = 0;
+    pulses = 0;
+    test_beats[PP] = 0;
+    test_beats[EX] = 0;
+    while (test_beats[PP] < words || test_beats[EX] < words) begin
+      in_valid = (sent < words);
+      #2.5;
+      if (in_valid === 1'b1 && in_ready === 1'b1) begin
+        sent++;
+      end
+      check_test_beat(PP, pp_valid, pp_data);
+      check_test_beat(EX, ex_valid, ex_data);
+      scan_clk = 1'b1;
+      #2.5;
+      scan_clk = 1'b0;
+      pulses++;
+      if (pulses > words + 64) begin
+        fail($sformatf("%0d of %0d words taken, %0d and %0d beats in test mode after %0d scan_clk periods",
+                       sent, words, test_beats[PP], test_beats[EX], pulses));
+      end
+    end
+    in_valid = 1'b0;
+    if (((test_first[PP] ^ test_first[EX]) & POSITION_BITS) !== '0) begin
+      fail("the streams' first beats in test mode differ in position");
+    end
+    $display("test mode: %0d beats on each stream, all with the positions of the first", words);
+  endtask
+
   task automatic enter_test_mode();
     $display("test mode: calibration window of 512 scan clock periods, with words and readies moving");
     @(negedge clk);
@@ -934,10 +1024,12 @@ module columbine_hb_tb;
     stim.shadow.test_session();
     enter_test_mode();
 
-    $display("test mode: clk-domain reset alone");
+    $display("test mode: clk-domain reset alone, then in_ready two scan_clk edges after it");
     check_test_reset();
-    rst_n = 1'b1;
-    scan_pulses(16);
+    check_test_release(16);
+
+    $display("test mode: equal words of zero force in capture, from a reset");
+    check_test_records(16);
 
     $display("test mode: leave with rst_n low");
     rst_n = 1'b0;
