@@ -978,16 +978,33 @@ name = [
 ]
 reason = "scan port registers of the two top shift groups, clocked in slots 1 and 4 of the stagger, 2.5 ns apart"
 
+# rst_n is asynchronous. In functional mode its only load is the first stage
+# of the hub's reset synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset input, released through the two-flop synchronizer of the clock hub"
+
+# In test modes test_mode bypasses the synchronizer, and the tester drives
+# rst_n as a test input, timed against scan_clk with the test port budget.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizer, so rst_n acts on the next scan_clk edge as the interface specifies for test modes; only the synchronizer's unused first stage still samples it"
+
 # Lockup latches at the chain crossings into later slots
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the shifted bit for half a period where a chain enters a group in a later slot"
 
-# Scan flops, chains and lockup latches are added in layout
+# Scan flops, chains and lockup latches are added in layout. The partitions'
+# scan inputs are tied low in the RTL and joined to the chains in layout.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan, and 32 chains through the partitions' segments are stitched after the first placement"
 
@@ -1009,6 +1026,13 @@ reason = "selects between clocks that coincide in a zero-delay bench; each group
 [[mutants.keep]]
 module = "hb_stagger_loop"
 reason = "only moves the tap of the delay line, which no zero-delay run can see; lock, window and hold of the tap are checked by the stagger simulation"
+
+# The root buffer feeds only the delay line, the loop and u_part0's
+# staggered clock, which shift mode alone uses. The RTL has no scan chains,
+# so no bench run can see an edge there at a port.
+[[mutants.keep]]
+module = "hb_clock_buffer"
+reason = "drives the stagger line, the loop and u_part0's staggered clock, which no zero-delay run without scan chains can observe; the stagger simulation checks that u_part0's staggered edge follows scan_clk's rising edge at every corner"
 
 # The bench runs without delays, where the end of the stagger delay line is
 # scan_clk itself, so the loop's phase sample is the same at every edge
