@@ -202,6 +202,7 @@ def main():
     parser.add_argument("--spread", type=float, default=5.0, help="chain length target, percent from the mean")
     parser.add_argument("--share", type=float, default=25.0, help="scan flops of one group, percent at most")
     parser.add_argument("--describe", help="write each chain's length and inversion here, for the shift bench")
+    parser.add_argument("--port-registers", help="write the first and last flop of each chain here, as TOML strings")
     args = parser.parse_args()
 
     print(f"scan_chains: {args.netlist}")
@@ -330,6 +331,17 @@ def main():
         with open(args.describe, "w") as out:
             for chain in chains:
                 out.write(f"{chain.index} {chain.length} {chain.inverts}\n")
+
+    # Flops next to the scan ports, for the sign-off configuration's offsets
+    if args.port_registers:
+        with open(args.port_registers, "w") as out:
+            for chain in chains:
+                if chain.fault or not chain.flops:
+                    misses += 1
+                    print(f"  miss  port_registers  chain {chain.index} has no first and last flop of its own")
+                    continue
+                for inst in (chain.flops[0], chain.flops[-1]):
+                    out.write(f'  "{inst}",\n')
 
     print(f"scan_chains: {misses} missed")
     sys.exit(1 if misses else 0)
