@@ -890,8 +890,8 @@ reason = "lockup latches hold the shifted bit for half a period where a chain en
 # Scan flops, chains and lockup latches are added in layout. The partitions'
 # scan inputs are tied low in the RTL and joined to the chains in layout.
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+hold = { scan_en = 0, "hb_partition/scan_in[0]" = 0, "hb_partition/scan_in[1]" = 0, "hb_partition/scan_in[2]" = 0, "hb_partition/scan_in[3]" = 0, "hb_partition/scan_in[4]" = 0, "hb_partition/scan_in[5]" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan, and 32 chains through the partitions' segments are stitched after the first placement"
 
