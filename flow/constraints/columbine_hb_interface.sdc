@@ -121,9 +121,9 @@ if {$mode in {shift capture}} {
 # reset and holds its start tap.
 set role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
 if {$mode eq "func"} {
-  lassign {20 0} coarse fine
+  lassign {15 0} coarse fine
 } else {
-  lassign [dict get {slow {8 0} typical {28 0} fast {52 0}} $role] coarse fine
+  lassign [dict get {slow {12 1} typical {32 5} fast {56 0}} $role] coarse fine
 }
 for {set bit 0} {$bit < 6} {incr bit} {
   # Stagger loop: coarse tap bit as the loop holds it in this mode and corner

@@ -50,6 +50,8 @@ export TOP_BAND_HEIGHT   = 88
 export TOP_CHANNEL_WIDTH = 4
 export TOP_HUB_COLUMN    = 6
 export TOP_HUB_PATTERN   = u_hub*
+export TOP_SCALE_REACH   = 70
+export TOP_MEMORY_CHANNEL = 30
 export TOP_PORT_GAP      = 1.0
 export TOP_PORT_STRIP    = 2.4
 export TOP_EXPORT_GAP    = 8
@@ -85,16 +87,17 @@ export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair.tcl
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL        = $(TOP_FLOW_DIR)/cts_pre.tcl
+export CTS_ARGS           = $(TOP_CTS_ARGS)
+export TOP_PORT_LATE      = 25
 export POST_CTS_TCL       = $(TOP_FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN  = 10
+export TOP_FLOW_DIR
+export HOLD_SLACK_MARGIN  = 0
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 export SKIP_REPORT_METRICS = 1
 
-# Routing, with a last repair on extracted wires. Global routing goes on with
-# the few tracks of overflow that stay in the stream pins' routing cells at
-# the die's edge, one track each, and leaves them to detailed routing; its log
-# gives the count.
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose -allow_congestion
+# Routing, with a last repair on extracted wires
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/tools/hooks/top_grt_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/hooks/top_route_post.tcl

@@ -46,40 +46,20 @@ place_macro -macro_name u_part1 -location [list $east_x 0] -orientation MY -exac
 place_macro -macro_name u_part2 -location [list 0 $band_top] -orientation MX -exact
 place_macro -macro_name u_part3 -location [list $east_x $band_top] -orientation R180 -exact
 
-# Place the attribute memories side by side in the west half, between the x
-# and z slices of the west partitions' pins, with their pins facing each other
-# across a narrow channel. The force and position bits of a slice have
-# pipelines of several registers between their pins above and below it, and
-# a memory over a slice leaves them only the strips beside it. East of the hub
-# a memory stood in the export stream's way as well: at its span about 1,700
-# nets ran along the band against 1,065 tracks, and global routing overflowed.
-# Facing pins let the shared write data and address run straight from one
-# memory to the other, with the read multiplexer between them.
-proc slice_extent {partition axis} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $partition]
-  set xs {}
-  foreach bus {frc_data upd_pos} {
-    foreach lane {0 1} {
-      for {set bit 0} {$bit < 32} {incr bit} {
-        set iterm [$inst findITerm "$bus\[[expr {96 * $lane + 32 * $axis + $bit}]\]"]
-        lassign [$iterm getAvgXY] found x y
-        lappend xs [expr {double($x) / [$block getDefUnits]}]
-      }
-    }
-  }
-  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
-}
+# Place the attribute memories side by side over the middle of the west
+# partitions' port edge, with their pins facing each other across a channel,
+# so that the shared write data and address run straight from one memory to
+# the other with the read multiplexer between them. Each memory has about 770
+# signal pins on M4 along its 46.8 um edge, and in a channel of 16 um their
+# wires overflowed global routing at the channel's mouths, wherever along
+# the band the pair stood.
 set ram_master [[$block findInst [lindex $memories 0]] getMaster]
 set ram_width [expr {double([$ram_master getWidth]) / $unit}]
 set ram_height [expr {double([$ram_master getHeight]) / $unit}]
 set ram_y [expr {$centre_y - $ram_height / 2}]
-set ram_clear [expr {[lindex $::env(MACRO_PLACE_HALO) 0] + 0.5}]
-set ram_first [expr {[lindex [slice_extent u_part0 0] 1] + $ram_clear}]
-set ram_second [expr {[lindex [slice_extent u_part0 2] 0] - $ram_clear - $ram_width}]
-if {$ram_second - $ram_first < $ram_width + 4} {
-  utl::error FLW 905 "the memories need [expr {2 * $ram_width + 4}] um between the x and z slices"
-}
+set ram_centre [expr {$part_width / 2}]
+set ram_first [expr {$ram_centre - $::env(TOP_MEMORY_CHANNEL) / 2.0 - $ram_width}]
+set ram_second [expr {$ram_centre + $::env(TOP_MEMORY_CHANNEL) / 2.0}]
 place_macro -macro_name [lindex $memories 0] -location [list $ram_first $ram_y] -orientation MY
 place_macro -macro_name [lindex $memories 1] -location [list $ram_second $ram_y] -orientation R0
 
@@ -127,6 +107,26 @@ foreach inst $hub_cells {
   $group addInst $inst
 }
 puts "Clock hub: [llength $hub_cells] cells in $hub_box"
+
+# Keep the scale table just east of the hub's column. Its eight lookups feed
+# all four partitions, and its read data comes from the memories, which
+# pulled it west over their strips when it was placed freely. There its
+# lookup multiplexers doubled the nets that cross the band beside the
+# memories, and global routing overflowed. West of the hub, beside the
+# second memory, it still did.
+set scale_cells [lmap inst [$block getInsts] {
+  if {![string match u_scale.* [$inst getName]]} continue
+  set inst
+}]
+set scale_box [list [expr {$centre_x + $column_half + 1}] [expr {$band_bottom + 4}] \
+  [expr {$centre_x + $::env(TOP_SCALE_REACH)}] [expr {$band_top - 4}]]
+set region [odb::dbRegion_create $block scale]
+odb::dbBox_create $region {*}[lmap value $scale_box { expr {round($value * $unit)} }]
+set group [odb::dbGroup_create $region scale]
+foreach inst $scale_cells {
+  $group addInst $inst
+}
+puts "Scale table: [llength $scale_cells] cells in $scale_box"
 
 # Keep the stagger's delay units and the group multiplexers as drawn, so
 # that repair and the tree builder neither size nor buffer the matched stages

@@ -16,13 +16,14 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Mesh over the whole die. The bumps feed M9 on a 50 um checkerboard, and the
-# mesh is sized for 3.6 W/mm2 within the top's share of the drop, far denser
-# than the kit's reference grid. M8 and M9 keep 1.1 um between straps, above
-# the 1.0 um that wide metal needs on long runs.
+# Mesh over the whole die, fed by bumps on M9 in a 50 um checkerboard. The
+# drop is almost all in M8 and M9, so they take the widest straps that keep
+# the 1.0 um that wide metal needs between them, a third of each layer for
+# each rail. M7 stays at a tenth for each rail, because the streams cross the
+# partitions on it.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 6.0 -offset 2.0
 
 # Stack the rails straight up to M7, since M3 to M6 carry the band's buses
 add_pdn_connect -grid top -layers {M1 M2}

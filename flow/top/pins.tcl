@@ -118,15 +118,20 @@ proc place_horizontal {ports layers edge low high} {
 
 # Place vertical pins on one edge as near as the tracks allow to a wanted x
 # each, keeping their order. TARGETS is a list of port and x pairs. Pins take
-# every other track and keep 0.3 um clear of the straps: on
-# every track, or beside a strap, the wires of a slice's pins filled M7 over
-# the partition and spilled along the die's edge.
+# every other track, keep 0.3 um clear of the straps and stand at most four
+# in any 0.6 um of the edge. On every track, or beside a strap, the wires of a
+# slice's pins filled M7 over the partition and spilled along the die's edge.
+# The global router's cells are 0.57 um wide and keep six M7 tracks after its
+# reserve, and where five pins shared one cell their wires overflowed at the
+# die's edge, since no other layer is free over a partition.
 proc place_aligned {targets layer edge low high} {
   set block [ord::get_db_block]
   set die_height [expr {double([[$block getDieArea] yMax]) / [$block getDefUnits]}]
-  set positions [lmap {track skipped} [clear_of_straps $layer [track_positions $layer $low $high] 0.3] {
-    set track
-  }]
+  set positions {}
+  foreach {track skipped} [clear_of_straps $layer [track_positions $layer $low $high] 0.3] {
+    if {[llength $positions] >= 4 && $track - [lindex $positions end-3] < 0.6} continue
+    lappend positions $track
+  }
   set room [llength $positions]
   set count [expr {[llength $targets] / 2}]
   if {$room < $count} {

@@ -219,3 +219,6 @@ close $record
 
 # Join the lockup latches' supply pins, which were made after the grid
 global_connect
+
+# Build the pair-pipeline ready's distribution on this placement
+source [file join [file dirname [info script]] ready.tcl]

@@ -36,8 +36,9 @@ top_flow = $(call orfs,$(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) \
 
 TOP_FLOOR_HOOKS := $(TOP_CONFIG) flow/top/outline.tcl flow/top/floorplan.tcl flow/top/pdn.tcl \
   flow/top/pins.tcl flow/common/scan_swap.tcl
-TOP_PLACE_HOOKS := $(TOP_CONFIG) flow/top/stitch.tcl flow/top/repair.tcl flow/common/scan_stitch.tcl $(TOP_PARTITION_NETLIST)
-TOP_CTS_HOOKS := $(TOP_CONFIG) flow/top/cts.tcl
+TOP_PLACE_HOOKS := $(TOP_CONFIG) flow/top/stitch.tcl flow/top/ready.tcl flow/top/repair.tcl flow/common/scan_stitch.tcl \
+  $(TOP_PARTITION_NETLIST)
+TOP_CTS_HOOKS := $(TOP_CONFIG) flow/top/cts_pre.tcl flow/top/cts.tcl
 TOP_GRT_HOOKS := $(TOP_CONFIG) tools/hooks/top_grt_pre.tcl
 TOP_ROUTE_HOOKS := $(TOP_CONFIG) tools/hooks/top_route_post.tcl
 
