@@ -39,6 +39,10 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Layout scripts of the project, run in the same tool
 pnr_script = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 
+# The top's clock tree: sink clustering, clock net repair, and the late
+# latency that the stream port registers are given built as skew
+export TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -latency_as_skew
+
 # Pictures and DEF reading: open OpenROAD, which cannot read laypnr's databases
 OPENROAD_VIEW ?= openroad
 view_script = QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEW) -exit -no_splash

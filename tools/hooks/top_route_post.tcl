@@ -2,7 +2,9 @@
 
 # Repair setup and hold again on extracted wires. The band's long routes
 # differ most from the placement estimate that the clock tree step repaired on.
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# Hold is repaired to the constraints' own uncertainty with 2 ps to spare, for
+# the difference between this extraction and sign-off's.
+repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # Check the routing after the repair, for the report that the gate reads
 drt::check_drc -output_file $::env(REPORTS_DIR)/5_route_drc.rpt
