@@ -257,6 +257,47 @@ def read_expression(stream, widths):
     return [name]
 
 
+def flatten_module(modules, name, path, depth=0):
+    """The module with every instance of another module of the file inlined.
+    Inlined instances and nets take the instance's name and a slash, as the
+    layout names them."""
+    if depth > 16:
+        raise CheckError(f"{path}: modules nest too deep at {name}")
+    module = modules[name]
+    if not any(master in modules for _, master, _ in module["insts"]):
+        return module
+    flat = {"name": name, "ports": module["ports"], "widths": module["widths"],
+            "assigns": list(module["assigns"]), "insts": []}
+    for inst, master, conns in module["insts"]:
+        if master not in modules:
+            flat["insts"].append((inst, master, conns))
+            continue
+        inner = flatten_module(modules, master, path, depth + 1)
+        prefix = inst + "/"
+
+        def rename(bit):
+            return bit if bit.startswith("1'b") or bit in ports_of else prefix + bit
+
+        ports_of = {}
+        for port in inner["ports"]:
+            bits = range_bits(port, *inner["widths"][port]) if port in inner["widths"] else [port]
+            outer = conns.get(port, [])
+            if outer and len(outer) != len(bits):
+                raise CheckError(f"{path}: {inst} port {port} has {len(outer)} bits, {master} {len(bits)}")
+            for index, bit in enumerate(bits):
+                ports_of[bit] = outer[index] if outer else None
+        renamed = {}
+        for bit, outer in ports_of.items():
+            renamed[bit] = outer if outer is not None else prefix + bit
+        for left, right in inner["assigns"]:
+            flat["assigns"].append((renamed.get(left, rename(left)), renamed.get(right, rename(right))))
+        for sub, sub_master, sub_conns in inner["insts"]:
+            flat["insts"].append((prefix + sub, sub_master,
+                                  {pin: [renamed.get(bit, rename(bit)) for bit in bits]
+                                   for pin, bits in sub_conns.items()}))
+    return flat
+
+
 def read_verilog(path, masters, top=None):
     stream = Tokens(tokens(open_text(path), path), path)
     modules = {}
@@ -332,9 +373,7 @@ def read_verilog(path, masters, top=None):
         top = roots[0]
     if top not in modules:
         raise CheckError(f"{path}: no module {top}")
-    module = modules[top]
-    if any(master in modules for _, master, _ in module["insts"]):
-        raise CheckError(f"{path}: {top} is not flat")
+    module = flatten_module(modules, top, path)
 
     design = Design(top, masters)
     alias = {}
