@@ -27,10 +27,25 @@ t5          columbine_hb  global route        n/a       n/a       n/a      3,600
 t6          columbine_hb  global route        -119.4    -119,160  +15.4    33        n/a    12,794       n/a
 t7          columbine_hb  clock tree          -119.0    -202,158  +9.0     36        n/a    12,020       n/a
 t8          columbine_hb  final (GDS)         -68.9     n/a       +5.6     35        0      13,100       86.8%
+t9          columbine_hb  global route        -217.5    -341,892  -1.6     31,376    n/a    14,517       85.9%
+t10         columbine_hb  global route        -103.8    -186,240  -3.2     7,259     n/a    13,477       84.8%
+t11         columbine_hb  global route        -76.3     -65,416   -14.8    11,745    n/a    13,762       85.1%
+t12         columbine_hb  global route        -112.2    -205,468  -24.2    7,855     n/a    13,632       85.0%
+t13         columbine_hb  global route        -117.7    -231,180  +2.7     2,315     n/a    14,154       85.5%
+t14         columbine_hb  final (GDS)         -59.4     -21,038   +0.6     0 (4,562) 0      14,334       85.7%
+t15         columbine_hb  global route        -75.9     -129,003  +5.4     0 (4,156) n/a    13,136       84.4%
+t16         columbine_hb  final (GDS)         -32.8     -2,325    +4.2     0 (4,074) 0      13,774       85.1%
 ==========  ============  ==================  ========  ========  =======  ========  =====  ===========  =====
 
 The top's utilisation is that of the band's rows by its own cells, where it
-was read. Top runs before t4 used the planned band of 54 um.
+was read. Top runs before t4 used the planned band of 54 um. From t9 on the
+top is on the 1.25:1 die (337.554 x 270.0 um), and its utilisation is that of
+the whole core by cells, taps and macros. For t9 to t15 before routing, WNS,
+TNS and hold are the stage report's figures on estimated wires, at the
+clock tree where the run stopped before global routing finished. From t14
+on, global routing reserves 10% of each layer's tracks for detailed
+routing; the overflow column gives the tracks over the raw capacity, and in
+brackets those over the reserved capacity.
 
 Records: `p1 and p2: the first partition layouts`_ below and the files
 named in each row's record.
@@ -280,3 +295,62 @@ into; sign-off's rtl and equiv checks passed on the new netlist. The partition's
 capture constraints were then changed to time ``scan_en`` as data, as the
 top's do, and sign-off's slack, clocks, electrical, exceptions and
 constrained checks on p7 passed with them (`--only`, 6 minutes).
+
+The top at 1.25:1 (t9 to t16)
+-----------------------------
+
+Runs t9 to t16 took the top to the new die with the last RTL changes: the
+pair-pipeline port's stage and skid, the stagger loop clocked from the delay
+line's input, the top's flops split between its two shift groups by count,
+and the reset bypass in kit cells. The partition views were those of p6 up
+to t13 and of p7 from t14 on.
+
+The new RTL raised the nets that cross the band beside the attribute
+memories from 1,334 (t8) to 2,375 (t9), most of them the scale table's
+lookup logic, which placement had pulled over the memories' strips. Holding
+the scale table in a region beside the hub took the overflow from 31,376 to
+7,259 tracks (t10). Moving the memories to the band's west end moved the
+congestion with them (t11, 11,745), which showed that the memories' own pin
+channel was the cause. With the memories over the middle of the west
+partitions, a 30 um channel between them and the scale table east of the
+hub, the overflow fell to 2,315 (t13). The stream pins take at most four in
+any 0.6 um of edge, which ended t8's overflow at the die's edge.
+
+``pp_ready`` enters at the middle of the north edge, and a placed tree split
+by x drives the hold multiplexers of its port register and spare, each
+fenced with its flop. Hold repair on the global routes' estimate added
+15,000 buffers (t13, t15), because the tree's latencies spread from 31 ps
+on placement to 84 ps on global routes at FF, while the routed and
+extracted tree held the six groups within about 15 ps. From t16 hold is
+repaired only on extracted wires after routing, at no margin. A post-tree
+step that delayed early port registers overshot by up to 110 ps (t14) and
+was taken out.
+
+Run t16 is the result that lands. Its figures by the flow gate:
+
+=========================  ==========  ==========
+Figure                     t8          t16
+=========================  ==========  ==========
+die                        308.3 x     337.6 x
+                           288.9 um    270.0 um
+aspect                     1.07:1      1.250:1
+setup (SS, extracted)      -68.9 ps    -32.8 ps
+hold                       +5.6 ps     +4.2 ps
+router violations          0           0
+top's own hold buffers     10.6%       5.83%
+hold buffers, whole        5.82%       4.53%
+design
+=========================  ==========  ==========
+
+::
+
+  in_valid u_input.ready_q$_DFF_P_               -32.8  clock at the flop 512.9 ps, ports from 626.1 ps
+  in_tag[2] u_input.u_port_kind.q[3]$_DFF_P_     -32.4
+  in_data[648] u_input.g_port_slice[3]...q[72]   -21.2
+  pp_ready u_output.u_pp_port.u_port/q[844]      -19.8
+
+The setup misses are all at input port registers whose clock arrives 80 to
+110 ps before the arrival that the flow's port delays count from. On the
+same routed layout the stagger script measured every slot within 26.2 ps at
+SS, 24.2 ps at TT and 12.7 ps at FF of k T/6, with high times of 50.2 to
+50.8%, and the detector's clock 3.0 ps from the line's input.
