@@ -6,5 +6,9 @@
 # the difference between this extraction and sign-off's.
 repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
+# Mend the markers that the repair's incremental routing can leave beside
+# the export port's registers
+finish_route
+
 # Check the routing after the repair, for the report that the gate reads
 drt::check_drc -output_file $::env(REPORTS_DIR)/5_route_drc.rpt
