@@ -10,5 +10,38 @@ repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $::env(R
 # the export port's registers
 finish_route
 
+# Reroute the nets of any marker that is left. A clean rebuild kept two
+# shorts at the export port's registers through finish_route; their nets,
+# routed again from their guides, came out clean.
+proc marker_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[lsearch -exact $names $name] < 0} {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  return $names
+}
+
+set markers $::env(REPORTS_DIR)/5_route_markers.rpt
+for {set round 1} {$round <= 3} {incr round} {
+  drt::check_drc -output_file $markers
+  set names [marker_nets $markers]
+  if {[llength $names] == 0} break
+  puts "route mending, round $round: nets [join $names {, }]"
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64 -verbose 1
+}
+
 # Check the routing after the repair, for the report that the gate reads
 drt::check_drc -output_file $::env(REPORTS_DIR)/5_route_drc.rpt
