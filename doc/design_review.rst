@@ -93,9 +93,7 @@ what has been run, on the commit that the README names.
        spacing then a listed miss.
      - Stagger simulation in ``tests/stagger`` with delay models for SS and
        FF, and the stagger measurement on the routed layout at SS and FF.
-     - stagger simulation passes at SS and FF. On the top's clock-tree
-       database the phase detector is clocked about 400 ps after the
-       line's input, which moves the lock point (open)
+     - passes on run t16: with the detector clocked 3 ps from the line's input, every slot lies within 26.2 ps (SS), 24.2 ps (TT) and 12.7 ps (FF) of k T/6, high times 50.2 to 50.8%
    * - R5
      - ``scan_en`` falls 1 ns after the last shift edge. The later groups
        switch from their staggered clock, still low, to the aligned
@@ -167,9 +165,7 @@ what has been run, on the commit that the README names.
        FF and 1.4T at SS). From there the only balance point is T.
      - Stagger simulation in ``tests/stagger``, locking from the start tap
        at SS and at FF.
-     - stagger simulation passes: from the start tap the loop locks at
-       both corners, and a start at the wrong end of the range fails. On
-       the layout it is open with R4's detector skew
+     - passes: the stagger simulation locks from the start tap at SS and FF and fails from the wrong end; on run t16 the start tap reads 1.086 T at SS and 0.518 T at FF at the detector
    * - R10
      - Found by the testbench. The interface said that a word taken on the
        first three clock edges of a reset is dropped. The input stage sees
@@ -197,7 +193,7 @@ what has been run, on the commit that the README names.
        and a tree target that puts every port register at the mean arrival.
      - Routed top setup in func at SS on ``pp_ready``, and sign-off's
        clocks check at the top.
-     - open
+     - partly met on run t16: the hold multiplexer stays the last gate before each port register and spare, and sign-off's clocks check passes at every port register; pp_ready misses setup by 19.8 ps at the flow gate, and sign-off's worst setup (-25.9 ps) is at the force-bus port registers
    * - R12
      - A coarse tap step adds an inverter pair (about 25 ps at SS) to each
        unit, so it moves slot 5 by about 125 ps, against the 83.3 ps
@@ -232,7 +228,7 @@ what has been run, on the commit that the README names.
        repair leaves shift-mode port hold alone.
      - Complete top sign-off (slack and clocks in shift) and the hold-share
        check.
-     - open
+     - passes on run t16: sign-off's clocks check passes in all modes with the scan port registers under [[timing.offset]], and slack in shift meets at SS, TT and FF
    * - R14
      - Top B held 22.6% of about 46,000 scan flops. The ``pp`` skid adds
        about 2,050 flops, which would take it to about 25.9%, over a quarter.
@@ -240,9 +236,7 @@ what has been run, on the commit that the README names.
      - The top's flops are split between top A and top B by count, not
        strictly by the band's halves.
      - Scan chain check on the stitched netlists.
-     - split made: top A 10,106 and top B 10,287 of 45,377 scan flops
-       (22.3% and 22.7%) in the synthesized netlist; the chain check on the
-       routed top is open
+     - passes on run t16: top A 22.3% and top B 22.7% of 45,377 scan flops, 32 chains within 0.43%
    * - R15
      - At the measured 122 mW per partition (about 8 W/mm2), each VDD bump
        feeds about 57 mA, and a mesh like the kit's reference on M8 and M9
@@ -251,7 +245,7 @@ what has been run, on the commit that the README names.
      - M8 and M9 sized from the measured power, roughly a quarter of each
        layer for each rail, with the sizing recorded in the runs.
      - Sign-off's ir at the top and the shift-workload IR check.
-     - open
+     - open: the mesh is 2.0 um at 6.0 um on M8 and M9, the widest the rules allow; sign-off's ir on run t16 reads 4.05% on VDD with the partitions' measured power
    * - R16
      - The output budgets (300 ps ``pp_*``, 370 ps ``ex_*``) leave no room
        for the block's clock insertion if they count from the ``clk`` pin:
@@ -263,7 +257,7 @@ what has been run, on the commit that the README names.
        balances its tree to a hardened block, and the constraints count the
        budgets from there. The integration notes say so.
      - Sign-off's port budgets in func at SS and FF on the routed top.
-     - open
+     - open: sign-off's port budgets on run t16 miss setup by 25.9 ps at input port registers whose clock arrives early of the mean, which is a tree fault, not a budget one
    * - R17
      - On a 337.6 x 270 um die the 50 um checkerboard has 7 x 5 sites, so
        one rail gets 17 bumps and no corner. A sheet model puts that rail's
@@ -274,7 +268,7 @@ what has been run, on the commit that the README names.
        figure is taken from the real bump map.
      - Sign-off's ir at the top for both rails, and the shift-workload IR
        check.
-     - open
+     - open: VSS has 17 bumps and no corner; sign-off's ir on run t16 fails on VDD (4.05%)
    * - R18
      - A mirrored partition's M5 pins land a few nanometres off the top's M5
        tracks unless its x position keeps the track grid.
@@ -282,14 +276,14 @@ what has been run, on the commit that the README names.
      - The top's outline script places the mirrored partitions so that their
        pins stay on the top's tracks.
      - Router violations at the partition pins in the top's flow gate.
-     - open
+     - passes: no router marker at the partition pins on run t16, channel 4.008 um
    * - R19
      - The plan gives no pitch for the 1,029 east pins. At four tracks'
        pitch on M4 and M6 the 88 um band's end takes only about 800 pins.
      - low
      - The east pins are placed on M4 and M6 at two tracks' pitch.
      - Floorplan check (pin sides) and router violations at the east edge.
-     - open
+     - passes: at most four pins in any 0.6 um, no overflow at the die's edge and no router marker on run t16
    * - R20
      - The plan gives about 57 um of rows between the memories and the port
        edge. The core is 88.83 um tall and a register file 33.6 um, which

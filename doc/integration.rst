@@ -3,7 +3,7 @@ Columbine-HB integration notes
 
 Columbine-HB is handed over as one hard block, ``columbine_hb``, which contains
 the four partitions ``u_part0`` to ``u_part3`` and its 38 SRAM macros. It is
-planned at about 340 x 274 um. You place it as a whole, connect its four
+337.554 x 270.0 um. You place it as a whole, connect its four
 edges to the force accumulators, the pair pipelines, the neighbor-export
 queue and the test access, and feed its supply from bumps over its outline.
 The ports and their behaviour are specified in the Columbine-HB interface.
@@ -20,7 +20,7 @@ each view is checked against the layout that it comes from before you
 receive it.
 
 ==============  ==============================================  ===========================  ==================================
-View            Contents                                        Rests on                     Status on runs p5 and t8
+View            Contents                                        Rests on                     Status on runs p7 and t16
 ==============  ==============================================  ===========================  ==================================
 GDS             ``columbine_hb`` with the four partitions       the final GDS of both        built, the merged partition equal
                 merged, and ``hb_partition`` alone              levels                       to its own GDS
@@ -29,14 +29,14 @@ netlist         routed netlists of both levels with scan. The   the final netlis
 abstract        ``hb_partition`` LEF: pins, every layer from    the routed partition         built, equal to the layout (481
                 M1 to M6 blocked, the M6 supply straps                                       pins, 37 straps of each rail)
 timing          ``hb_partition`` Liberty for func, shift and    the routed partition and     built, checked in func and shift
-                capture at SS, TT and FF                        its SPEF (estimate)          (2.7 ps), fails in capture
+                capture at SS, TT and FF                        its SPEF (estimate)          (4.3 ps), fails in capture
 parasitics      one SPEF of each level                          the flow's extraction        built
 constraints     SDC of the three modes at both levels, and      the sign-off constraints     built
                 the tester's rules
-IR reports      static drop of each rail for the integrate      sign-off's IR and the        top built (estimate), partition
-                and shift workloads, with the worst points      shift IR script              not built on p5
-stagger report  slot, edge and high time of each shift group    the stagger script on the    built, misses its targets
-                at SS and FF                                    routed top
+IR reports      static drop of each rail for the integrate      sign-off's IR and the        not yet built on t16; the
+                and shift workloads, with the worst points      shift IR script              figures are in the README
+stagger report  slot, edge and high time of each shift group    the stagger script on the    not yet built on t16; the
+                at SS and FF                                    routed top                   script met every slot there
 ==============  ==============================================  ===========================  ==================================
 
 The SRAM macros have typical views only, so every timing figure through a
@@ -66,11 +66,10 @@ and both routed levels are timed flat with their own parasitics, in the
 same mode and corner. At every top register that launches into a partition
 or captures from one, the setup and hold slack of the two must agree within
 5 ps, which keeps an error of the view inside the 8 ps hold uncertainty. On
-runs p5 and t8 the largest difference at a register was 2.7 ps, in every
-mode and corner. The capture views still fail the check, because the
-partition's capture constraints hold ``scan_en`` at 0 while the top times it
-as data in capture. The views then have no arc at ``scan_en``, where flat
-timing has one.
+runs p7 and t16 the largest difference at a register was 4.3 ps in func and
+shift. The capture views fail the check at ``scan_en`` by 11.7 to 18.0 ps,
+now that the partition's capture constraints time ``scan_en`` as data, as
+the top's do.
 
 Constraints
 ~~~~~~~~~~~

@@ -354,3 +354,45 @@ The setup misses are all at input port registers whose clock arrives 80 to
 same routed layout the stagger script measured every slot within 26.2 ps at
 SS, 24.2 ps at TT and 12.7 ps at FF of k T/6, with high times of 50.2 to
 50.8%, and the detector's clock 3.0 ps from the line's input.
+
+Sign-off of t16
+---------------
+
+A whole sign-off run on a copy of t16 (`signoff run`, 88 minutes at eight
+threads, with the shift taps that the stagger script computed on t16) gave
+SIGNOFF FAIL with 26 checks passed. Bench, coverage, mutants, rtl, equiv,
+crossings, gatesim, clocks, power, ir, lvs and routing passed among them.
+The rtl check, which failed on t8 at 2,574 registers behind the top's
+duplicated distribution and advance registers, and gatesim, which failed t8's
+testmode run, both pass:
+
+::
+
+  FAIL  slack        47 of 55 items passed, 1829 s
+          fail setup/func/SS: -0.025851 ns, in_valid to u_input.ready_q$_DFF_P_/D; 128 of 42610 endpoints miss
+          fail hold/func/SS: -0.005082 ns, in_data[229] to u_input.g_port_slice[1].u_port_bits.q[37]$_DFF_P_/D; 5 of 42608 endpoints miss
+          fail hold/capture/SS: -0.03332 ns, in_data[229] to u_input.g_port_slice[1].u_port_bits.q[37]$_DFF_P_/D; 981 of 63144 endpoints miss
+  FAIL  drc          3 of 5 items passed, 5261 s
+          fail rule/M4.W.3: 442 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (306.54, 5.76)
+          fail rule/V6.S.1-2-3: 71387 of 'Min. spacing between V6 : 45nm' at (69.37, 168.75)
+  FAIL  levels       0 of 1 items passed, 0 s
+  SIGNOFF FAIL columbine_hb (not signed off): 26 passed; failed: drc, slack, levels, record
+
+The ir check passed at 1.42% (VDD) and 1.12% (VSS), but with each partition
+counted as drawing nothing: the power run took no power for the hardened
+block. With ``macro_mw.hb_partition`` set to the 122.11 mW of p7's own
+sign-off run, `--only power,ir` on the same copy read 4.05% (28.4 mV) on
+VDD against the top's 1.9%. The grid study in ``runs/top_grid.rst``, which
+spread the same power over the partitions' straps, had predicted 1.46%.
+The difference between the two was not resolved.
+
+The setup and hold misses all sit at input port registers whose clock on the
+routed tree arrives far from the mean of all registers, early for setup in
+func and late for hold in capture. Their cure is a clock tree target for
+the port registers in both clocks, which was not run.
+
+A clean rebuild of the landed files, as CI runs it, first left two shorts
+at the export port registers' nets after the post-route repair, which
+finish_route did not clear. The post-route hook now reroutes the nets of
+any marker that is left; on that database it took 26 s and left none. That
+rebuild reads -42.4 ps of setup and -1.2 ps of hold at the flow gate.
