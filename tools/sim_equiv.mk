@@ -15,9 +15,10 @@ EQUIV_TOP_NETLIST ?= $(or $(wildcard $(EQUIV_TOP_FINAL)),$(TOP_SYNTH)/$(TOP).v)
 EQUIV_TOP_PARTITIONS := 4
 
 # Bad input: one sum gate of the partition's datapath turned into its
-# complement. Finding it took 963 s at six threads on run p7, so its proof
-# gets a longer budget than the others.
-EQUIV_BAD_WALL_S ?= 2700
+# complement. Finding it took 963 s at six threads on run p7 and over 1,700 s
+# at four in CI, so its proof runs at six threads with a longer budget.
+EQUIV_BAD_WALL_S ?= 5400
+EQUIV_BAD_THREADS ?= 6
 EQUIV_BAD_GATE ?= XOR2
 EQUIV_BAD_SWAP ?= XNOR2
 
@@ -57,7 +58,7 @@ equiv-partition-bad: $(PARTITION_BUILD)/final/$(PARTITION).gds
 	$(call equiv_partition_copy,$(EQUIV_BUILD)/$(PARTITION)_bad,$(EQUIV_PARTITION_NETLIST))
 	@$(EQUIV_PYTHON) tools/equiv/swap_gate.py $(EQUIV_BUILD)/$(PARTITION)_bad/in/net.v \
 	  --from $(EQUIV_BAD_GATE) --to $(EQUIV_BAD_SWAP) -o $(EQUIV_BUILD)/$(PARTITION)_bad/in/net.v
-	@EQUIV_WALL_S=$(EQUIV_BAD_WALL_S) $(EQUIV_PROVE) $(EQUIV_BUILD)/$(PARTITION)_bad tools/equiv/partition.yaml $(EQUIV_PARTITION_LIBS); status=$$?; \
+	@EQUIV_WALL_S=$(EQUIV_BAD_WALL_S) EQUIV_THREADS=$(EQUIV_BAD_THREADS) $(EQUIV_PROVE) $(EQUIV_BUILD)/$(PARTITION)_bad tools/equiv/partition.yaml $(EQUIV_PARTITION_LIBS); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "$@: the proof exited $$status on the changed netlist, not 1"; exit 1; fi
 	@echo "$@: the proof found the changed gate, as it must"
 
