@@ -114,7 +114,7 @@ gate of each level, the early sign-off of each level's constraints, the
 floorplan and scan target checks, the SLVT, hold-buffer and chain checks,
 the shift simulation through the partition's chains and the equivalence of
 each level's last netlist with its RTL. `.ci/run` installs the Debian
-packages it needs and calls it. A run takes about 50 minutes on this machine.
+packages it needs and calls it. A run takes about an hour on this machine.
 
 `make signoff` rebuilds every level and runs the whole sign-off and the
 project's own scripts. It runs outside CI. `make handoff` builds the views
