@@ -14,13 +14,14 @@ EQUIV_TOP_FINAL ?= $(TOP_BUILD)/final/$(TOP).v
 EQUIV_TOP_NETLIST ?= $(or $(wildcard $(EQUIV_TOP_FINAL)),$(TOP_SYNTH)/$(TOP).v)
 EQUIV_TOP_PARTITIONS := 4
 
-# Bad input: one sum gate of the partition's datapath turned into its
-# complement. Finding it took 963 s at six threads on run p7 and over 1,700 s
-# at four in CI, so its proof runs at six threads with a longer budget.
-EQUIV_BAD_WALL_S ?= 5400
-EQUIV_BAD_THREADS ?= 6
-EQUIV_BAD_GATE ?= XOR2
-EQUIV_BAD_SWAP ?= XNOR2
+# Bad input: the output buffer of upd_valid turned into an inverter. A
+# changed sum gate in the datapath took the proof 963 s to find at six
+# threads, and this one took 9 s at four, both on the netlist of run p7. The
+# gate is found from its port, because gate and net names change from one
+# layout run to the next.
+EQUIV_BAD_DRIVER ?= upd_valid
+EQUIV_BAD_GATE ?= BUF
+EQUIV_BAD_SWAP ?= INV
 
 # Slow corner of each level's flavours, then its macros
 EQUIV_PARTITION_LIBS = $(call asap7_ss_libs,$(PARTITION_VT)) $(PARTITION_MACRO_LIBS)
@@ -57,8 +58,9 @@ equiv-partition-bad: $(PARTITION_BUILD)/final/$(PARTITION).gds
 	$(call equiv_reference,$(EQUIV_BUILD)/$(PARTITION)_bad,$(PARTITION),$(EQUIV_PARTITION_LIBS),$(PARTITION_RTL))
 	$(call equiv_partition_copy,$(EQUIV_BUILD)/$(PARTITION)_bad,$(EQUIV_PARTITION_NETLIST))
 	@$(EQUIV_PYTHON) tools/equiv/swap_gate.py $(EQUIV_BUILD)/$(PARTITION)_bad/in/net.v \
-	  --from $(EQUIV_BAD_GATE) --to $(EQUIV_BAD_SWAP) -o $(EQUIV_BUILD)/$(PARTITION)_bad/in/net.v
-	@EQUIV_WALL_S=$(EQUIV_BAD_WALL_S) EQUIV_THREADS=$(EQUIV_BAD_THREADS) $(EQUIV_PROVE) $(EQUIV_BUILD)/$(PARTITION)_bad tools/equiv/partition.yaml $(EQUIV_PARTITION_LIBS); status=$$?; \
+	  --driver-of $(EQUIV_BAD_DRIVER) --from $(EQUIV_BAD_GATE) --to $(EQUIV_BAD_SWAP) \
+	  $(foreach lib,$(EQUIV_PARTITION_LIBS),--lib $(lib)) -o $(EQUIV_BUILD)/$(PARTITION)_bad/in/net.v
+	@$(EQUIV_PROVE) $(EQUIV_BUILD)/$(PARTITION)_bad tools/equiv/partition.yaml $(EQUIV_PARTITION_LIBS); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "$@: the proof exited $$status on the changed netlist, not 1"; exit 1; fi
 	@echo "$@: the proof found the changed gate, as it must"
 
