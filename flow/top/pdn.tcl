@@ -25,9 +25,11 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 6.0 -offset 2.0
 
-# Stack the rails straight up to M7, since M3 to M6 carry the band's buses
+# Stack the rails straight up to M7, since M3 to M6 carry the band's buses.
+# The default via arrays put the V6 cuts 34 nm apart, against the 45 nm
+# that V6 spacing needs, so the stacks take the partitions' cut pitch.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Space the M8 to M9 cuts wider than the rule's minimum, or the stream's wires
@@ -42,4 +44,4 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 # Join the memories' M4 straps
 define_pdn_grid -macro -cells fakeram7_64x256 -name memories -voltage_domains CORE \
   -halo {1 1 1 1}
-add_pdn_connect -grid memories -layers {M4 M7}
+add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch 0.078
