@@ -207,13 +207,13 @@ what has been run, on the commit that the README names.
      - Stagger simulation at SS and FF (final tap and its neighbours), and
        the stagger measurement on the routed top with the taps computed from
        the routed database.
-     - partly met. The detector gives only the sign of the phase, so the
-       loop cannot tell which of the two taps around one period is nearer,
-       and the simulation ends on the farther one at FF (+8.5 ps against
-       -2.0 ps) and at SS with wire loads (-14.8 against +13.3 ps). The cost
-       is at most one fine step (21.6 ps at SS, 10.5 ps at FF), which the
-       83.3 ps tolerance must hold together with the tree mismatch. The
-       routed measurement is open
+     - passes on run t16. The detector gives only the sign of the phase, so
+       the loop can end on the farther of the two taps around one period.
+       On the routed and extracted layout one fine step moves the line by
+       30.4 ps at SS, 21.0 ps at TT and 14.3 ps at FF. The worst slot at the
+       lock point plus that whole step is 26.2 + 30.4 = 56.6 ps at SS,
+       24.2 + 21.0 = 45.2 ps at TT and 12.7 + 14.3 = 27.0 ps at FF, all
+       within 83.3 ps, so the loop is kept as it is
    * - R13
      - In shift, top A clocks in slot 1 and top B in slot 4, so against one
        mean of all ``scan_clk`` sinks every functional port register of the
