@@ -10,7 +10,8 @@ if {![string is double -strict $margin] || ![llength $runs] || [llength $runs] %
 }
 puts "model_compare.tcl: slack with the model against flat slack, within $margin ps"
 
-# Read a table into a dictionary of check, direction and register
+# Read a table into a dictionary of check, direction and register, each
+# with its slack and the arrival at a top port that starts the path
 proc read_table {path} {
   if {[catch {open $path} channel]} {
     puts "model_compare.tcl: cannot read $path"
@@ -19,12 +20,12 @@ proc read_table {path} {
   set slacks {}
   foreach line [split [read $channel] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {![regexp {^(setup|hold) (in|out) (\S+) ([-0-9.]+)$} $line -> check direction register slack]
-        || ![string is double -strict $slack]} {
+    if {![regexp {^(setup|hold) (in|out) (\S+) ([-0-9.]+) ([-0-9.]+)$} $line -> check direction register slack arrival]
+        || ![string is double -strict $slack] || ![string is double -strict $arrival]} {
       puts "model_compare.tcl: unparsed line of $path: $line"
       exit 2
     }
-    dict set slacks [list $check $direction $register] $slack
+    dict set slacks [list $check $direction $register] [list $slack $arrival]
   }
   close $channel
   if {![dict size $slacks]} {
@@ -58,11 +59,24 @@ foreach {label model_table flat_table} $runs {
       set where none
       set worst_model ""
       set worst_flat ""
-      dict for {key slack} $model {
+      set launch 0.0
+      set launch_at none
+      dict for {key timing} $model {
         lassign $key key_check key_direction register
         if {$key_check ne $check || $key_direction ne $direction || ![dict exists $flat $key]} continue
-        set flat_slack [dict get $flat $key]
-        set difference [expr {$slack - $flat_slack}]
+        lassign $timing slack arrival
+        lassign [dict get $flat $key] flat_slack flat_arrival
+
+        # Leave out how far the two reads put a top port's launch apart
+        set shift [expr {$arrival - $flat_arrival}]
+        if {abs($shift) > abs($launch)} {
+          set launch $shift
+          set launch_at $register
+        }
+        if {$check eq "hold"} {
+          set shift [expr {-$shift}]
+        }
+        set difference [expr {$slack - $flat_slack + $shift}]
         if {abs($difference) > abs($largest)} {
           set largest $difference
           set where $register
@@ -81,6 +95,10 @@ foreach {label model_table flat_table} $runs {
       }
       puts [format "%-16s %-5s %-3s %6d %10.1f %10.1f %+8.1f  %s" $label $check $direction $count \
         $worst_model $worst_flat $largest $where]
+      if {$launch_at ne "none"} {
+        puts [format "%-16s %-5s %-3s %6s launch at %s %+.1f ps in the model read, left out" $label $check $direction "" \
+          $launch_at $launch]
+      }
       if {abs($largest) > $margin} {
         lappend misses [list ${label}_${check}_$direction [format "%+.1f ps at %s" $largest $where]]
       }

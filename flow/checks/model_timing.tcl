@@ -134,33 +134,48 @@ puts "model_timing.tcl: [llength $inputs] input and [llength $outputs] output pi
 # Write the worst slack of the paths across the boundary, by the top
 # register that launches into a partition and by the one that captures from
 # it. Both exist in either read, where the partition's own registers do not.
+# A path from a top port starts at its input delay's reference pin, which the
+# port budget picks among the registers that the read can see, and only the
+# flat read sees the partition's. The port's arrival is therefore written
+# beside the slack, so that the comparison can leave out that choice.
 proc boundary_slacks {through side key} {
-  set slacks {}
+  set ranked {}
   set paths [find_timing_paths -through $through -path_delay $side -group_path_count 1000000 \
     -endpoint_path_count 8 -unique_paths_to_endpoint]
   foreach path $paths {
+    lappend ranked [list [get_property $path slack] $path]
+  }
+
+  # Take the worst path of each register first, and read a port's arrival
+  # from that path alone, because the timer refuses path points after about
+  # a thousand reads in one session
+  set slacks {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    lassign $entry slack path
     set pin [get_property $path $key]
     set name [get_full_name $pin]
-    set slack [get_property $path slack]
-    if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
-      dict set slacks $name $slack
+    if {[dict exists $slacks $name]} continue
+    set arrival 0.0
+    if {$key eq "startpoint" && [$pin is_top_level_port]} {
+      set arrival [get_property [lindex [get_property $path points] 0] arrival]
     }
+    dict set slacks $name [list $slack $arrival]
   }
   return $slacks
 }
 
 set channel [open $table w]
-puts $channel "# $read read, mode $mode, corner $corner, slack in ps"
+puts $channel "# $read read, mode $mode, corner $corner: slack, and arrival at a top port, in ps"
 foreach {check side} {setup max hold min} {
   foreach {direction through key} [list in $inputs startpoint out $outputs endpoint] {
     if {![llength $through]} continue
     set slacks [boundary_slacks $through $side $key]
-    dict for {name slack} $slacks {
-      puts $channel [format "%s %s %s %.2f" $check $direction $name $slack]
+    dict for {name timing} $slacks {
+      puts $channel [format "%s %s %s %.2f %.2f" $check $direction $name {*}$timing]
     }
     set worst none
     if {[dict size $slacks]} {
-      set worst [format "%.1f ps" [tcl::mathfunc::min {*}[dict values $slacks]]]
+      set worst [format "%.1f ps" [tcl::mathfunc::min {*}[lmap timing [dict values $slacks] {lindex $timing 0}]]]
     }
     puts [format "  %-5s %-3s %5d registers, worst %s" $check $direction [dict size $slacks] $worst]
   }
