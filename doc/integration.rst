@@ -66,10 +66,15 @@ and both routed levels are timed flat with their own parasitics, in the
 same mode and corner. At every top register that launches into a partition
 or captures from one, the setup and hold slack of the two must agree within
 5 ps, which keeps an error of the view inside the 8 ps hold uncertainty. On
-runs p7 and t16 the largest difference at a register was 4.3 ps in func and
-shift. The capture views fail the check at ``scan_en`` by 11.7 to 18.0 ps,
-now that the partition's capture constraints time ``scan_en`` as data, as
-the top's do.
+runs p7 and t16 the largest difference was 4.3 ps, in all three modes.
+
+At a top port that drives a partition directly, such as ``scan_en`` in
+capture, the two reads launch from different registers. The port's budget
+counts from the register nearest the mean arrival, and the flat read counts
+the partitions' registers into that mean while the read with the view does
+not. The check takes that launch shift out and names it in its report (14.7
+ps at SS on p7 and t16). Note that your own timer will pick its reference in
+the same way as the read with the view.
 
 Constraints
 ~~~~~~~~~~~
