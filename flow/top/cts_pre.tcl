@@ -25,7 +25,7 @@ set late_inputs 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isSequential]} continue
   set name [$inst getName]
-  if {[regexp {^u_input\.(g_port_slice\[\d+\]\.u_port_bits\.|u_port_kind\.|ready_q|port_valid)} $name]} {
+  if {[regexp {^u_input\.(g_port_slice\S*\.u_port_bits\.|u_port_kind\.|ready_q|port_valid)} $name]} {
     incr late_inputs
   } elseif {![regexp {^u_output\.u_(pp|ex)_port\.(u_port/|u_spare/|port_valid_q|port_last|spare_valid|spare_last)} $name]} {
     continue
