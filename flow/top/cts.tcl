@@ -5,6 +5,13 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# After the tree the constraints still hold the late targets of the port
+# registers behind a clock gate, as latency on the gate's clock pin, where
+# they stand as ideal latency for every register behind it. Take every pin
+# latency off, so that repair and the saved constraints see the built tree.
+set gated [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "direction == input"]
+unset_clock_latency [concat $gated [all_registers -clock_pins]]
 estimate_parasitics -placement
 
 # Repair setup and hold against them, then legalise
