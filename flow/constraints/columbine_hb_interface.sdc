@@ -79,18 +79,6 @@ if {$mode eq "flow"} {
     u_hub.u_bypass_*.u_sel_inv/A u_hub.u_bypass_*.u_path1/B}]
   # Flow: no clock gating check on the hub's multiplexer selects
   set_false_path -from $test_inputs -to $hub_selects
-
-  # The stream ports' test budgets as well, added to their functional ones.
-  # Capture mode times them against the test clock, whose tree reaches the
-  # port registers by the bypass, and without these the flow repairs no hold
-  # there.
-  set test_data_inputs [get_ports {in_valid in_tag[*] in_data[*] pp_ready ex_ready}]
-  set test_data_outputs [get_ports {in_ready pp_valid pp_last pp_data[*] ex_valid ex_last ex_data[*] \
-    ex_pass_done ex_rebuild}]
-  set_input_delay {*}$outside -max $test_budget -add_delay $test_data_inputs
-  set_input_delay {*}$outside -min 0 -add_delay $test_data_inputs
-  set_output_delay {*}$outside -max $test_budget -add_delay $test_data_outputs
-  set_output_delay {*}$outside -min 0 -add_delay $test_data_outputs
 }
 
 if {$mode in {shift capture}} {
