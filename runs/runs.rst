@@ -396,3 +396,52 @@ at the export port registers' nets after the post-route repair, which
 finish_route did not clear. The post-route hook now reroutes the nets of
 any marker that is left; on that database it took 26 s and left none. That
 rebuild reads -42.4 ps of setup and -1.2 ps of hold at the flow gate.
+
+Clock arrivals on t16
+---------------------
+
+The levels check failed on t16 because the frozen copy's sign-off
+configuration named the top's own GDS as the partition's. With the
+partition's GDS named, the same check passes on p7's run, and the power
+check then takes each partition's power from that run.
+
+The port budgets count from one reference register, the one whose clock
+arrives nearest the mean of the top's registers, as the sign-off helper's
+``at_mean_arrival`` picks it in each mode and corner. The table gives each
+group's mean arrival against that register, midway between early and late
+as the helper measures it, from ``flow/checks/clock_arrivals.tcl`` on
+sign-off's own database and parasitics of t16. The partitions' registers
+come from flat timing (``flow/checks/clock_table.tcl``), since sign-off
+counts the partitions as timing views.
+
+====================  ========  =====  =====  ===========  ============  ==========
+Mode, corner          Mean      Top A  Top B  Force bus    Stream ports  Partitions
+                                              port regs.   regs.         (flat)
+====================  ========  =====  =====  ===========  ============  ==========
+func, SS              568.2 ps  -2.2   -7.6   -6.7         +18.0         -11 to -18
+func, FF              321.2 ps  -0.6   -5.4   -2.9         +10.3
+capture, SS           598.6 ps  -1.4   -7.6   -5.9         +18.0         -13 to -46
+capture, FF           337.3 ps  -0.1   -5.5   -2.3         +10.3
+shift, SS, top A      1577.0    +0.3          -4.1
+shift, SS, top B      4171.7           -10.2               +15.4
+====================  ========  =====  =====  ===========  ============  ==========
+
+On this measure every port register group lies within 18 ps of the
+reference. The misses come from the derates. A port's budget counts from
+the reference's late arrival for setup and its early arrival for hold, and
+its capture register takes its own early or late arrival, with no common
+path credited between them. At SS these lie about 48 ps (late) and 62 ps
+(early) from the midpoint, so a port path at the mean loses about 90 ps for
+setup and 110 ps for hold to the derates, where a path between two
+registers loses only the part after their common buffer. The sign-off
+paths show it: ``in_valid`` launches at 616.0 ps from a reference at 568.2,
+and ``u_input.ready_q`` captures at 506.4 ps; ``in_data[229]`` launches at
+536.4 ps from a reference at 598.6, and its port register captures at
+661.3 ps.
+
+The flow saw the first (its own report gave the port registers' clock as
+early as sign-off did) but not the second: its constraints timed the ports
+against ``clk`` alone, so the capture-mode hold at the force bus's port
+registers was never repaired. The partitions' registers of groups part1
+and part3 come 30 ps earlier than part0 and part2 in capture, which the
+flat timing met.

@@ -75,3 +75,254 @@ partition with the power of the partition's own passing sign-off run on the
 same GDS. On run t8 no such run was there, so the top passed at 1.29% with
 the partitions drawing nothing, and that figure says nothing about the grid.
 The straps of 2.0 um at 1.0 um spacing have not been through the DRC deck.
+
+Sign-off's map against the study
+--------------------------------
+
+Sign-off's power and ir checks on run t16 (``--only power,ir``), with each
+partition drawing the 122.11 mW of its own sign-off run p7, give 4.05%
+(28.4 mV) on VDD and 3.29% (23.0 mV) on VSS. The study predicted 1.46% and
+2.13% for the same power. The worst node of each rail is a partition's own
+node, u_part0 at (83.4, 45.2) um for VDD and u_part1 at (254.1, 44.8) um for
+VSS, and the gap comes from where the partitions' current enters the grid,
+not from the grid.
+
+.. figure:: ir_t16_VDD.png
+
+   Run t16, sign-off's VDD files. Left, the drop at every supply pin, worst
+   pin in each 5.4 x 2.7 um cell, with the rail's bumps (magenta) and the
+   partitions (black). Right, the current that each partition passes into
+   the top's M7, summed over 5.4 um squares.
+
+.. figure:: ir_t16_VSS.png
+
+   Run t16, sign-off's VSS files, drawn in the same way.
+
+Where the partitions' current enters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The solver that sign-off runs (OpenROAD's analyze_power_grid) gives each
+supply pin of an instance a single node, joins it to the centre of every
+shape of the pin and draws the instance's current there. The partition's
+abstract has one VDD pin and one VSS pin, each made of the 33 M6 straps of
+its net, and every strap is one rectangle across the partition's width. Each
+partition's 174 mA therefore enters the top's grid along one column at its
+middle, x = 83.4 um in the west pair and 254.1 um in the east pair. Sign-off's
+VDD current file shows this in u_part0. The 33 strap centres carry 3.1 to
+10.4 mA each, 174.4 mA in all, into the 2.3 to 3.1 um of 0.288 um M6 that
+lead to the nearest M7 straps, and that M6 alone drops about 7.7 mV. The
+mesh above the column carries the rest of the 28.4 mV.
+
+The study used the layout tool's solver, which spreads a block's current
+evenly over all nodes of its pin shapes. Its setup was run again on t16 with
+the instance powers of sign-off's run, sign-off's resistances and the bumps
+of the sign-off configuration. Its feed points stand for 5 um of strap each,
+where sign-off feeds a 2 um square, and that is the only input in which the
+first two rows below differ.
+
+================================================  =========  =========
+Solver and partition model, on t16                VDD drop   VSS drop
+================================================  =========  =========
+Sign-off, run t16                                 4.05%      3.29%
+Sign-off's solver, study setup                    3.89%      3.16%
+Layout tool's solver, study setup                 1.81%      2.02%
+Sign-off's solver, current even over the straps   1.45%      1.91%
+================================================  =========  =========
+
+The last row uses the abstract with one pin for each piece of strap,
+described below. Its 1.45% and 1.91% are close to the study's 1.46% and
+2.13%, which were solved on the placement of t10. The drops at the same nodes
+follow. A solver model's figure is the worst node of the nearest 2 um cell
+that holds one, and "none" means that sign-off's file has no node there,
+because that run sees a partition as one node.
+
+===============================  ====  =====  ====  ====  =============
+Node, rail, x and y (um)         t16   Rerun  Even  Map   Map, sign-off
+===============================  ====  =====  ====  ====  =============
+u_part0 node, VDD (83.4, 45.2)   28.4  27.2   6.3   6.4   7.5
+u_part1 edge, VDD (257.1, 2.0)   none  18.6   9.7   17.0  19.6
+Band, VDD (69.6, 132.6)          11.2  10.5   10.2  9.8   10.3
+u_part1 node, VSS (254.1, 44.8)  23.0  22.1   2.9   2.6   2.5
+Die corner, VSS (336.3, 4.3)     none  1.8    13.4  29.9  30.2
+Band, VSS (252.4, 94.5)          11.6  10.7   6.5   5.5   5.9
+===============================  ====  =====  ====  ====  =============
+
+The columns are sign-off on t16, sign-off's solver with the study setup, the
+same with the current even over the straps, the same with the current of
+the partition's own map, and sign-off with the map abstract. All figures are
+in mV.
+
+.. figure:: ir_t16_line.png
+
+   VDD drop along lines through sign-off's worst node, the columns x = 80 to
+   86 um (left) and the row y = 45.2 um (right). The lines are the worst node
+   in each 2 um of the solver runs on t16, the black points sign-off's own
+   pins in run t16, and the dashed line the top's 1.9%.
+
+.. figure:: ir_study_VDD.png
+
+   The study's model on t16, VDD, solved by sign-off's solver with one pin
+   for each piece of strap, drawn as above.
+
+Cutting the partition's supply straps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/common/split_supply_pins.py`` reads the written abstract and cuts
+every supply strap between the top's M7 straps of its net, so that each
+piece holds one M7 crossing in both of the partition's placements (the west
+pair unmirrored in x, the east pair mirrored). With the top's M7 at a pitch
+of 5.4 um (VSS at x = 2.0 um, VDD at 4.7 um) and the partitions' left edges
+at 0 and 170.76 um, each strap gives 30 pieces, 990 for each net.
+
+Pieces that stay in one pin are still one node in the solver, now joined to
+all 990 piece centres. That node acts as an ideal plate across the
+partition, and the current goes to the pieces nearest the bumps. Sign-off
+passes such an abstract at 1.45% and 1.15%, although the current that enters
+over each region of the partition has nothing to do with the partition's
+own map. The script therefore writes every piece as a pin of its own (VDD,
+VDD_1, VDD_2 and so on), since the solver splits an instance's current evenly
+over its supply pins. Given the partition's sign-off current files with
+``--current``, it sums the current of the M5 to M6 vias under each piece and
+gives each piece pins in proportion, 4,000 for each net by default (43.6 uA
+a pin and at least one a piece, 4,037 VDD and 4,140 VSS pins for p7).
+
+The partition's map puts 69% of its current into the third of its area
+farthest from the band, where its nine memories sit. In run p7, 87.4 of its
+122.1 mW is macro power. The table gives the share of u_part0's VDD current
+that enters the top's M7 over each third of its height, and the largest
+error over twelve regions (three rows, four columns) against the map.
+
+==================================  ======  ======  ======  =============
+Model of u_part0 in the top         Memory  Middle  Band    Largest error
+==================================  ======  ======  ======  =============
+Partition's map, run p7             68.7%   20.0%   11.3%
+Sign-off t16, one node a partition  24.3%   29.9%   45.8%   20.6 points
+Straps cut, one pin                 28.5%   45.4%   26.0%   17.4 points
+One pin for each piece              33.3%   33.3%   33.3%   13.2 points
+Pins in proportion to the map       68.5%   20.1%   11.4%   2.6 points
+==================================  ======  ======  ======  =============
+
+VSS gives the same picture (largest errors 33.0, 21.9, 15.0 and 3.7
+points). Both cut abstracts were run through sign-off's power and ir checks
+on t16. For the map abstract the DEF of t16 had its supply nets joined to
+the new pins, as the flow's global connection does once its pin pattern
+takes them.
+
+===========================  ========  ========  ====================  =====================
+Abstract in sign-off on t16  VDD drop  VSS drop  VDD worst node (um)   VSS worst node (um)
+===========================  ========  ========  ====================  =====================
+As written                   4.05%     3.29%     u_part0 (83.4, 45.2)  u_part1 (254.1, 44.8)
+Straps cut, one pin          1.45%     1.15%     band (69.6, 132.6)    band (97.2, 148.5)
+Pins by the map              2.80%     4.32%     u_part1 (257.1, 2.0)  u_part1 (336.3, 4.3)
+===========================  ========  ========  ====================  =====================
+
+.. figure:: ir_map_VSS.png
+
+   Sign-off's solver on t16 with the map abstract, VSS, drawn as above.
+
+What the map shows
+~~~~~~~~~~~~~~~~~~
+
+Once the partitions draw their current where their cells and memories draw
+it, the drop moves to the die's south and north edges. The memory rows of
+the four partitions run along those edges, up to y = 35 um from them, which
+is where the first and last bump rows stand. Every die corner holds a
+partition's u_pos_x memory, and every corner bump is a VDD bump, so the
+nearest VSS bump lies 77 um from each corner. VSS drops 4.3% there. VDD's
+worst node lies on the south edge under u_part1, between the VDD bumps at
+x = 218.8 and 318.8 um, at 2.8%. With the resistance of M8, M9 and their vias
+set to a hundredth, the VSS drop of the map model falls from 4.28% to 0.80%,
+so almost all of it is in the M8 and M9 paths from the bumps to the memory
+rows. The study's even spread gave these rows half the current that they
+draw.
+
+The band's worst VDD node, at the west end of the rows between the
+attribute memories, reads 9.8 to 11.2 mV in every model. A VSS bump stands
+over it and the nearest VDD bumps are 50 um away. The cells there draw
+about as much per area as elsewhere in the band, and no grid change below
+moves it by more than 0.3 mV.
+
+Grid changes
+~~~~~~~~~~~~
+
+Each change below was solved for both rails on t16 with the map abstract,
+by the layout tool's solver that the study used. The best combination was
+also solved by sign-off's solver. The bump pitch of 50 um and the partition's
+grid are held. The last row is not a grid change and is there for
+comparison.
+
+=======================================================  ========  ========
+Change to the top's grid or bumps                        VDD drop  VSS drop
+=======================================================  ========  ========
+None (grid of t16)                                       2.41%     4.09%
+Landing plate of the bump's net on M9 under every pad    2.32%     3.95%
+Second M7 straps within 60 um of the die's sides         2.36%     3.51%
+Second M7 straps over the memory rows, whole width       2.19%     3.68%
+Plates and side straps                                   2.27%     3.39%
+None, sign-off's solver                                  2.43%     4.28%
+Plates and side straps, sign-off's solver                2.25%     3.44%
+Bumps of the east column swapped between the nets        5.41%     3.77%
+Array moved 6 um west, the furthest the pads allow       2.47%     4.40%
+Array moved 13 um south                                  3.23%     4.99%
+Staggered array of six rows at 43.3 um                   4.13%     5.74%
+Partition's memories at its port edge (map turned over)  1.87%     1.56%
+=======================================================  ========  ========
+
+The side straps stand between the existing M7 straps, one beside each strap of
+both nets, over the whole die height within 60 um of its west and east sides,
+as the two stripe lines below build them. They take about 29% of the free M7
+tracks there and leave about 1,000 tracks in the 120 um for the 331 south and
+290 north stream pins that lie in them. Wider M7 is not allowed (the layer's
+widths stop at 0.544 um). The straps over the whole width of the memory rows,
+35 um deep, would cross all the stream pins and are an upper bound. The plates
+cut the other net's M9 straps 1 um clear of each pad and join the plate to
+every M8 strap of its net under the pad. Recolouring the array hands the
+starved corners to the other net, because a 7 x 5 checkerboard gives all four
+corners one net, and moving it takes a bump row away from one of the memory
+rows. The staggered array fails because its short rows leave two corners 90 um
+from the nearest VSS bump. With the study's even spread instead of the map,
+the layout tool's solver gives 1.81% and 2.02% without changes and 1.80% and
+1.78% with the side straps alone.
+
+No change within the top's grid and the 50 um bumps brings the map model
+to 1.9%. The best, plates and side straps, leaves VDD at 2.3% and VSS at
+3.4%, which with the partition's 0.38% is 4.7% at 1.25 times the power
+against the specification's 3%. The only change solved that meets 1.9% on
+both rails is outside the grid. It is the partition with its memories at the
+port edge instead of the far edge, estimated by turning the partition's
+current map over. The Columbine-HB design specification places the memories
+on the edge away from the band (Partition outline), so this change needs the
+same review as any change to the architecture.
+
+Sign-off of the top should read the map abstract, so that its figure is the
+one the grid must meet. The abstract follows each sign-off run of the
+partition, and the top's global connection must take the new pins (pin
+pattern ``^VDD(_[0-9]+)?$`` and ``^VSS(_[0-9]+)?$``).
+
+::
+
+  python3 flow/common/split_supply_pins.py build/hb_partition/abstract/hb_partition.lef \
+    --pitch 5.4 --strap VDD=4.7 --strap VSS=2.0 --place 0 --place 170.76:MY \
+    --current VDD=build/signoff/hb_partition/ir/VDD.current.csv \
+    --current VSS=build/signoff/hb_partition/ir/VSS.current.csv -o hb_partition_map.lef
+
+The side straps take 0.6 points off VSS for two lines of the grid script,
+and are worth adding as margin once the floorplan or the split has changed.
+The plates take 0.1 points more and cost M9 under every pad, and the grid
+generator has no command for them, so they are not worth it.
+
+::
+
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 3.35 -number_of_straps 11
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 278.75 -number_of_straps 11
+
+Three things have not been run. The top flow has not been run with the cut
+abstract, so pdngen's V6 vias on the narrow pins of the map abstract, the
+router and sign-off's macros and lvs checks on pins named VDD_1 and so on are
+untested. The plates and side straps have not been through the DRC deck, and
+the side straps were built only on the floorplan of the top, where they land
+where intended. No flat solve of the top with the partitions' own grids was
+made, which would show how much current the partitions' M5 straps move between
+rows. The map model leaves that sharing out. For each net the partition's M5
+straps have about a sixth of the vertical conductance of the top's M7 and M9,
+so the sharing is small and the map model's figures are somewhat high.
