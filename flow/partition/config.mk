@@ -60,6 +60,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
-# Routing, with a last repair on extracted wires
+# Routing, with a last repair on extracted wires, and the supply vias on the
+# memories trimmed before the fill
 export POST_DETAIL_ROUTE_TCL = $(abspath $(HOOKS)../../tools/hooks/partition_route_post.tcl)
+export PRE_FILLCELL_TCL = $(HOOKS)supply_vias.tcl
 export SKIP_REPORT_METRICS = 0

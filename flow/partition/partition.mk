@@ -109,7 +109,8 @@ $(PARTITION_RESULTS)/5_1_grt.odb: $(PARTITION_STAMPS)/grt.sum
 grt-partition: $(PARTITION_RESULTS)/5_1_grt.odb
 
 # Detailed route and fill
-$(eval $(call content_stamp,$(PARTITION_STAMPS)/route.sum,$(PARTITION_RESULTS)/5_1_grt.odb tools/hooks/partition_route_post.tcl,$(PARTITION_ROUTE_SETTINGS)))
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/route.sum,$(PARTITION_RESULTS)/5_1_grt.odb tools/hooks/partition_route_post.tcl \
+  flow/partition/supply_vias.tcl,$(PARTITION_ROUTE_SETTINGS)))
 
 $(PARTITION_RESULTS)/5_route.odb: $(PARTITION_STAMPS)/route.sum
 	@echo "detailed route: $(PARTITION)"
