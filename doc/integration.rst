@@ -82,7 +82,12 @@ Constraints
 The constraints are the files that sign-off reads, one for each mode with
 the interface file that it sources. They read the port budget helper of the
 sign-off command through the environment variable ``SIGNOFF_SDC_HELPER``,
-so your timer must provide ``at_mean_arrival`` or replace those lines.
+so your timer must provide ``mean_clock_arrival`` and ``at_mean_arrival``
+or replace those lines. In func, capture and shift, a port's delay is its
+budget plus the mean arrival at the top's registers, as a number in a
+session with one corner. Only the flow's own constraints, which time two
+corners at once, and the scan ports of the two top groups in shift, count
+from the register nearest the mean instead.
 ``tester_rules.rst`` holds the test modes, the stagger calibration and the
 rules for ``scan_en`` from the Columbine-HB interface.
 

@@ -17,6 +17,9 @@ source [file join [file dirname [info script]] read_flat.tcl]
 proc at_mean_arrival {clock} {
   return [list -clock $clock]
 }
+proc port_delay {command clock side value ports} {
+  $command -clock $clock $side $value $ports
+}
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1

@@ -78,6 +78,9 @@ set held_delays {}
 proc at_mean_arrival {clock} {
   return [list -clock $clock -from_mean_arrival]
 }
+proc port_delay {command clock side value ports} {
+  $command {*}[at_mean_arrival $clock] $side $value $ports
+}
 proc hold_port_delay {command arguments} {
   global held_delays
   set index [lsearch -exact $arguments -from_mean_arrival]

@@ -24,6 +24,26 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Port budgets count from the mean clock arrival at the top's registers. In
+# sign-off's sessions, one corner each, the mean goes in as a number: counted
+# from the register nearest the mean, an input took that register's late
+# arrival for setup and its early one for hold, with no common path between
+# it and the capture register, and lost about 90 ps to the derates at SS.
+# The flow times two corners at once and counts from that register, as do the
+# group clocks of shift mode, whose delays count from their root.
+if {[info commands port_delay] eq ""} {
+  proc port_delay {command clock side value ports} {
+    set caller_mode [uplevel 1 [list set mode]]
+    if {$caller_mode eq "flow" || [get_property [get_clocks $clock] is_generated]} {
+      $command {*}[at_mean_arrival $clock] $side $value $ports
+      return
+    }
+    set mean [mean_clock_arrival $clock]
+    set offset [expr {$command eq "set_input_delay" ? $mean : -$mean}]
+    $command -clock $clock $side [expr {$value + $offset}] $ports
+  }
+}
+
 # Port groups
 set force_inputs [get_ports {in_valid in_tag[*] in_data[*]}]
 set force_outputs [get_ports in_ready]
@@ -35,43 +55,43 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 if {$mode in {func flow}} {
-  set outside [at_mean_arrival clk]
+  set outside_clock clk
   set scan_budget [expr {0.2 * 740.7}]
 
   # Force and configuration bus from the far accumulators
-  set_input_delay {*}$outside -max 400 $force_inputs
-  set_input_delay {*}$outside -min 0 $force_inputs
-  set_output_delay {*}$outside -max 400 $force_outputs
-  set_output_delay {*}$outside -min 0 $force_outputs
+  port_delay set_input_delay $outside_clock -max 400 $force_inputs
+  port_delay set_input_delay $outside_clock -min 0 $force_inputs
+  port_delay set_output_delay $outside_clock -max 400 $force_outputs
+  port_delay set_output_delay $outside_clock -min 0 $force_outputs
 
   # Pair-pipeline stream
-  set_input_delay {*}$outside -max 300 $pair_inputs
-  set_input_delay {*}$outside -min 0 $pair_inputs
-  set_output_delay {*}$outside -max 300 $pair_outputs
-  set_output_delay {*}$outside -min 0 $pair_outputs
+  port_delay set_input_delay $outside_clock -max 300 $pair_inputs
+  port_delay set_input_delay $outside_clock -min 0 $pair_inputs
+  port_delay set_output_delay $outside_clock -max 300 $pair_outputs
+  port_delay set_output_delay $outside_clock -min 0 $pair_outputs
 
   # Neighbor-export stream and pass status
-  set_input_delay {*}$outside -max 370 $export_inputs
-  set_input_delay {*}$outside -min 0 $export_inputs
-  set_output_delay {*}$outside -max 370 $export_outputs
-  set_output_delay {*}$outside -min 0 $export_outputs
+  port_delay set_input_delay $outside_clock -max 370 $export_inputs
+  port_delay set_input_delay $outside_clock -min 0 $export_inputs
+  port_delay set_output_delay $outside_clock -max 370 $export_outputs
+  port_delay set_output_delay $outside_clock -min 0 $export_outputs
 
   # Scan chains, idle but timed in functional mode
-  set_input_delay {*}$outside -max $scan_budget $scan_inputs
-  set_input_delay {*}$outside -min 0 $scan_inputs
-  set_output_delay {*}$outside -max $scan_budget $scan_outputs
-  set_output_delay {*}$outside -min 0 $scan_outputs
+  port_delay set_input_delay $outside_clock -max $scan_budget $scan_inputs
+  port_delay set_input_delay $outside_clock -min 0 $scan_inputs
+  port_delay set_output_delay $outside_clock -max $scan_budget $scan_outputs
+  port_delay set_output_delay $outside_clock -min 0 $scan_outputs
 
 }
 
 if {$mode eq "flow"} {
-  set outside [at_mean_arrival scan_clk]
+  set outside_clock scan_clk
   set test_budget [expr {0.2 * 5000}]
 
   # Test controls, timed against the test clock
   set test_inputs [get_ports {scan_en test_mode}]
-  set_input_delay {*}$outside -max $test_budget $test_inputs
-  set_input_delay {*}$outside -min 0 $test_inputs
+  port_delay set_input_delay $outside_clock -max $test_budget $test_inputs
+  port_delay set_input_delay $outside_clock -min 0 $test_inputs
 
   # test_mode and scan_en change only while both clocks are held low, so
   # their paths into the hub's clock multiplexers carry no edge to time.
@@ -82,7 +102,7 @@ if {$mode eq "flow"} {
 }
 
 if {$mode in {shift capture}} {
-  set outside [at_mean_arrival scan_clk]
+  set outside_clock scan_clk
   set test_budget [expr {0.2 * 5000}]
 
   # Every port that switches in test is held to a fifth of the test clock's period
@@ -92,25 +112,25 @@ if {$mode in {shift capture}} {
   }
   set test_outputs [get_ports {in_ready pp_valid pp_last pp_data[*] ex_valid ex_last ex_data[*] \
     ex_pass_done ex_rebuild}]
-  set_input_delay {*}$outside -max $test_budget $test_inputs
-  set_input_delay {*}$outside -min 0 $test_inputs
-  set_output_delay {*}$outside -max $test_budget $test_outputs
-  set_output_delay {*}$outside -min 0 $test_outputs
+  port_delay set_input_delay $outside_clock -max $test_budget $test_inputs
+  port_delay set_input_delay $outside_clock -min 0 $test_inputs
+  port_delay set_output_delay $outside_clock -max $test_budget $test_outputs
+  port_delay set_output_delay $outside_clock -min 0 $test_outputs
 
   # Scan chains of top A on bits 15:0 and of top B on bits 31:16, each
   # against its own group's clock in shift
   foreach {group low high} {top_a 0 15 top_b 16 31} {
-    set group_outside [expr {$mode eq "shift" ? [at_mean_arrival scan_$group] : $outside}]
+    set group_outside_clock [expr {$mode eq "shift" ? "scan_$group" : $outside_clock}]
     set chain_inputs {}
     set chain_outputs {}
     for {set bit $low} {$bit <= $high} {incr bit} {
       lappend chain_inputs [get_ports "scan_in\[$bit\]"]
       lappend chain_outputs [get_ports "scan_out\[$bit\]"]
     }
-    set_input_delay {*}$group_outside -max $test_budget $chain_inputs
-    set_input_delay {*}$group_outside -min 0 $chain_inputs
-    set_output_delay {*}$group_outside -max $test_budget $chain_outputs
-    set_output_delay {*}$group_outside -min 0 $chain_outputs
+    port_delay set_input_delay $group_outside_clock -max $test_budget $chain_inputs
+    port_delay set_input_delay $group_outside_clock -min 0 $chain_inputs
+    port_delay set_output_delay $group_outside_clock -max $test_budget $chain_outputs
+    port_delay set_output_delay $group_outside_clock -min 0 $chain_outputs
   }
 }
 
