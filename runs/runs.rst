@@ -445,3 +445,35 @@ against ``clk`` alone, so the capture-mode hold at the force bus's port
 registers was never repaired. The partitions' registers of groups part1
 and part3 come 30 ps earlier than part0 and part2 in capture, which the
 flat timing met.
+
+Port registers and budgets (t17, t18)
+-------------------------------------
+
+Run t17 gave the force bus's port registers the streams' late clock target
+(35 ps, the streams' raised from 25) and added the ports' test budgets
+against ``scan_clk`` to the flow's constraints, so that repair would meet
+the capture hold at the force bus. The target did not act on the port
+registers behind clock gates, whose latency the constraints then held as
+ideal latency on the gates' clock pins (the clock tree step read -490 ps
+until those were taken off before repair). Repair then put up to five hold
+buffers on each force bus input, one of them placed 43 um from its
+register, and the flow gate read -159.3 ps of setup. Both changes were
+backed out.
+
+Run t18 is t16's flow with the grid's V6 cut pitch. Its flow gate reads
+-30.2 ps of setup and -7.6 ps of hold (t16: -32.8 and +4.2), with no router
+violation. The V6 spacing rule of the flow's deck, run on its GDS as a
+diagnosis, found no marker (t16: 133,067).
+
+The table above shows that the port registers lie near the mean, and that
+the reference register's derated latency costs each port path about 90 to
+110 ps at SS. The constraints of func, capture and shift now add the mean
+arrival to each port's budget as a number, in each corner's own session, as
+the flat timing script always did; only the flow's constraints, which time
+two corners in one session, and the shift groups' scan ports still count
+from the reference register. On t16's layout, sign-off's slack with these
+constraints (``--only sdc,slack,clocks,constrained,exceptions``) met every
+hold check; setup at SS missed by 1.7 ps at one register path
+(``u_attr.u_attr_q`` to ``g_part[1].u_dist.u_scale``) and by 17.6 ps at three
+outputs (``u_hub.rst_held_n`` to ``ex_pass_done``), the path that flat timing
+had missed by 10.5 ps.

@@ -60,9 +60,6 @@ model = ["macros/fakeram7_128x64.sv"]
 # Supply bumps on a 50 um checkerboard over the die, each a 25 um pad over
 # the M9 straps of its net (flow/top/bumps.tcl writes these from the layout)
 [power]
-# Each partition draws the workload power of its own sign-off run (p7,
-# 122.11 mW at TT), which the top's power run otherwise counted as nothing
-macro_mw.hb_partition = 122.11
 # 7 x 5 bumps at 50 um from (18.777, 35.000) um; 18 VDD and 17 VSS
 sources.VDD = [
   ["M9", 29.000, 25.000],
