@@ -101,3 +101,4 @@ export SKIP_REPORT_METRICS = 1
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/tools/hooks/top_grt_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/hooks/top_route_post.tcl
+export PRE_FILLCELL_TCL      = $(TOP_FLOW_DIR)/supply_vias.tcl

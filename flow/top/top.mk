@@ -40,7 +40,7 @@ TOP_PLACE_HOOKS := $(TOP_CONFIG) flow/top/stitch.tcl flow/top/ready.tcl flow/top
   $(TOP_PARTITION_NETLIST)
 TOP_CTS_HOOKS := $(TOP_CONFIG) flow/top/cts_pre.tcl flow/top/cts.tcl
 TOP_GRT_HOOKS := $(TOP_CONFIG) tools/hooks/top_grt_pre.tcl
-TOP_ROUTE_HOOKS := $(TOP_CONFIG) tools/hooks/top_route_post.tcl
+TOP_ROUTE_HOOKS := $(TOP_CONFIG) tools/hooks/top_route_post.tcl flow/top/supply_vias.tcl
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gate-top check-top \
   early-top early-top-synth image-top signoff-top-design
