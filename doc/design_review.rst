@@ -193,7 +193,7 @@ what has been run, on the commit that the README names.
        and a tree target that puts every port register at the mean arrival.
      - Routed top setup in func at SS on ``pp_ready``, and sign-off's
        clocks check at the top.
-     - partly met on run t16: the hold multiplexer stays the last gate before each port register and spare, and sign-off's clocks check passes at every port register; pp_ready misses setup by 19.8 ps at the flow gate, and sign-off's worst setup (-25.9 ps) is at the force-bus port registers
+     - passes on run t18: the hold multiplexer stays the last gate before each port register and spare, the stream port registers are clocked 18 ps after the mean (SS), and ``pp_ready`` meets setup in sign-off at SS and FF. The flow's own gate, which counts from the register nearest the mean, still reads -22.7 ps on ``pp_ready``
    * - R12
      - A coarse tap step adds an inverter pair (about 25 ps at SS) to each
        unit, so it moves slot 5 by about 125 ps, against the 83.3 ps
@@ -257,7 +257,7 @@ what has been run, on the commit that the README names.
        balances its tree to a hardened block, and the constraints count the
        budgets from there. The integration notes say so.
      - Sign-off's port budgets in func at SS and FF on the routed top.
-     - open: sign-off's port budgets on run t16 miss setup by 25.9 ps at input port registers whose clock arrives early of the mean, which is a tree fault, not a budget one
+     - passes on run t18: with every budget counted from the mean arrival as a number in each corner's session, every port path meets setup and hold in all modes at SS and FF. Counted from the register nearest the mean, as on t16, the port paths lost about 90 ps (setup) and 110 ps (hold) at SS to that register's derated latency, while the port registers lay within 18 ps of the mean
    * - R17
      - On a 337.6 x 270 um die the 50 um checkerboard has 7 x 5 sites, so
        one rail gets 17 bumps and no corner. A sheet model puts that rail's

@@ -477,3 +477,64 @@ hold check; setup at SS missed by 1.7 ps at one register path
 (``u_attr.u_attr_q`` to ``g_part[1].u_dist.u_scale``) and by 17.6 ps at three
 outputs (``u_hub.rst_held_n`` to ``ex_pass_done``), the path that flat timing
 had missed by 10.5 ps.
+
+The partition's supply vias (p8)
+--------------------------------
+
+The 442 M4.W.3 markers of t16 are both vertical edges of one via's M4 pad,
+216 x 96 nm, which the grid put at each of the 2,592 crossings of an M5
+strap with a memory's M4 rail (398 markers in u_part1 and 44 in u_part0
+fell in sign-off's sampled windows). The memories have no layout, so in the
+GDS that pad stands alone, and its height is four M4 widths. The rule of
+the flow's deck, run alone on p7's GDS, flags the via once in its cell
+(5,184 edges over the partition), and the router's wires, the memories'
+pins and the fill break it nowhere else. Remade in the power grid step, the
+vias changed every later repair and cost 6 ps of setup; remade after
+routing, before the fill, with one row of cuts and a pad no taller than the
+cuts, they leave the netlist as it was. The flow's whole deck did not
+finish on the partition in 87 minutes; its M4.W.3 rule alone found no
+marker after the change, and its V3 to V5 sections found the same markers
+as on p7 in every other rule.
+
+Run p8 is p7 from the clock tree on, with the current capture constraints
+and the remade vias: setup +3.9 ps and hold +31.2 ps at the flow gate,
+66.0%, 48,709 cells, no router violation. A whole sign-off run on it
+(`signoff run signoff/hb_partition.toml --record`, 19 minutes at eight
+threads) gave SIGNOFF PASS:
+
+::
+
+  PASS  slack        54 of 54 items passed, 320 s
+  PASS  drc          3 of 3 items passed, 1022 s
+  PASS  ir           2 of 2 items passed, 1115 s
+          drop/VDD: 0.27443 % (at most 0.5), 1.92 mV at u_vel_y.u_macro (78.496, 18.048)
+          drop/VSS: 0.38 % (at most 0.5), 2.66 mV at clkbuf_0__06836_ (67.014, 10.26)
+  figures: synth_cells=39597 die_area_um2=15173 power_mw=122.11 setup_slack_ns=0.011613 hold_slack_ns=0.012706
+  SIGNOFF PASS hb_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's sign-off configuration no longer sets ``macro_mw.hb_partition``:
+with the partition's GDS named right, the levels check finds this run and
+the power check takes each partition's power from it.
+
+The top from t18 to t19
+-----------------------
+
+Sign-off's slack on t18 with the new constraints (``--only
+slack,clocks,electrical``) passed every port path and failed two register
+paths: setup at SS by 22.3 ps at 26 endpoints from ``u_output.ex_read_ptr[0]``
+to the export stream's stage registers, and capture hold at FF by 2.6 ps at
+one endpoint. Flat timing of t18 with p8 (``make check-flat-timing``) found
+the same setup path at -27.0 ps and met every path across the partitions'
+edges. The pointer's register is clocked 117 ps after the stage registers
+(73 ps of it common path), and its 1,024 loads run through a delay cell and
+an INVx3 that drives 31.8 fF. One more repair on the routed database, with
+the repair's extra rounds and its moves of late registers' clocks, undid
+every round and left the layout as it was; it was not kept.
+
+The attribute memories of the top had the partition's fault: the M4 to M5
+vias on their M4 rails carried a 202 x 96 nm pad, 61 of them, which the
+deck's M4.W.3 rule flagged on t18 once the partitions' pads were gone. Run
+t19 is t18 from detailed routing on, with those vias remade in the same way
+after routing. Its flow figures equal t18's (setup -30.2 ps, hold +7.8 ps on
+the final report, 96,302 cells), and the deck's M4.W.3 and V6 spacing rules,
+run alone on its GDS as a diagnosis, find no marker.
