@@ -538,3 +538,44 @@ t19 is t18 from detailed routing on, with those vias remade in the same way
 after routing. Its flow figures equal t18's (setup -30.2 ps, hold +7.8 ps on
 the final report, 96,302 cells), and the deck's M4.W.3 and V6 spacing rules,
 run alone on its GDS as a diagnosis, find no marker.
+
+Sign-off of t19
+---------------
+
+A whole sign-off run on a copy of t19 with p8 (`signoff run --record`, 88
+minutes at eight threads) gave SIGNOFF FAIL with 25 checks passed, among
+them levels, power, sdc, constrained, exceptions, electrical, lvs, routing,
+gatesim, equiv, rtl and mutants. The levels check found p8's passing run,
+and the power check counted each partition with the 122.1 mW of that run.
+
+::
+
+  OPEN  slack        52 of 54 items passed, 1340 s
+          fail setup/func/SS: -0.022296 ns, u_output.ex_read_ptr[0]$_DFF_P_/QN to u_output.u_ex_port.stage_data[52]$_DFFE_PP_/D; 26 of 42610 endpoints miss
+          fail hold/capture/FF: -0.002611 ns, u_record.g_chunk[0].u_data.q[55]$_DFF_P_/QN to u_output.u_pp_port.stage_data[55]$_DFFE_PP_/D; 1 of 63147 endpoints miss
+  OPEN  ir           0 of 2 items passed, 2391 s
+          fail drop/VDD: 4.0556 % (at most 1.9), 28.4 mV at u_part0 (83.376, 45.177)
+          fail drop/VSS: 3.2914 % (at most 1.9), 23 mV at u_part1 (254.136, 44.793)
+  FAIL  clocks       15 of 18 items passed, 3954 s
+          fail port_skew/func/SS/clk: 0.038799 ns (at most 0.037035), u_output.u_pp_port.stage_data[600]$_DFFE_PP_/CLK at 0.6471, mean 0.6083
+  PASS  sdc          30 of 30 items passed, 3960 s
+  FAIL  drc          3 of 5 items passed, 5008 s
+          fail rule/M5.W.3: 48 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (69.58, 156.90)
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF FAIL columbine_hb (not signed off): 25 passed; failed: drc, clocks, record; open: ir, slack
+
+No port path misses any more. The V6 and M4.W.3 markers are gone; the
+cut pitch that cured V6 spacing left the M5 pads of the band's M2 to M7
+stacks 336 nm long, an even multiple of the M5 width, and the deck's rule
+alone finds 88 such edges over the whole die (none on t16). The port skew
+miss is one stage register of the pair-pipeline stream that lies on a port
+path, 1.8 ps outside the window at SS and 6.1 ps at TT. The record check
+failed only because its pending row was still listed; the row is gone.
+
+On t19 the groups' mean arrivals against the reference register were, at
+SS and FF, within 7 ps for the top's groups and the force bus's port
+registers, and +14.0 to +14.5 ps for the stream ports
+(``flow/checks/clock_arrivals.tcl`` on sign-off's database of t19). The
+stagger script met every target at the three corners (worst slot 20.3 ps
+at SS), with the loop locking at 12/1, 32/3 and 54/5, where the shift
+constraints still hold t16's 32/5 and 56/0 at TT and FF.

@@ -10,19 +10,26 @@ ASAP7 for 1.35 GHz (740 ps) at the slow corner, as four hardened partitions
 (`columbine_hb`: input stage, attribute and scale tables, output buffer and
 the clock hub with its delay-locked shift stagger).
 
-![The routed top with its four partitions, run t16](doc/images/columbine_hb.png)
 
-**Status: not signed off.** The partition gives SIGNOFF PASS in all three
-modes at SS and FF (run p7). The top is routed on the 1.25:1 die with no
-router violation (run t16). A whole sign-off run on t16 gave SIGNOFF FAIL with
-26 checks passed; it failed slack, drc, levels and record, and with the
-partitions' power counted it also fails ir (see below).
-Figures come from runs p7 and t16. Run t16 was made from the files of commit
-48802ec except the shift taps in the constraints, which that commit took from
-t16 itself, so a clean rebuild of the landed files gives a slightly different
-top (the flow gate figures of CI's rebuild are quoted below). Bench and
-function figures come from commit c331da2. Runs are described in
-`runs/runs.rst`; the partition's picture is `doc/images/hb_partition.png`.
+**Status: not signed off, and release 1.0 is not made.** The partition
+gives SIGNOFF PASS in all three modes at SS and FF (run p8). The top is
+routed on the 1.25:1 die with no router violation (run t19), and a whole
+sign-off run on it gives SIGNOFF FAIL with 25 checks passed, among them
+levels, power, sdc, lvs, routing, gatesim and equiv. It fails drc and
+clocks, and record on a pending row that was stale and is now gone, and
+slack and ir stay open (see below).
+
+Figures come from runs p8 and t19 and their sign-off runs. Run p8 was made
+from the files of commit afbb890, run t19 from those of commit 5f3b5ec up
+to global routing and of commit c03e0b8 from detailed routing on; the two
+differ in the top's constraints only in how sign-off's modes count the port
+budgets, which the flow does not read. Sign-off read the constraints of
+commit c03e0b8. A clean rebuild of the landed files, as CI runs it, does
+not give t19 exactly (its flow gate read -26.4 ps of setup and -6.6 ps of
+hold, against t19's -30.2 and -7.6). The top's bench, coverage and mutant
+figures come from the sign-off run of t19. Runs are described in
+`runs/runs.rst`, the top's grid and its drop in `runs/top_grid.rst`; the
+partition's picture is `doc/images/hb_partition.png`.
 
 RTL freeze is declared at commit c52f707. A later RTL change needs a reason from a
 report, a review finding or a failing test, given in its commit message.
@@ -31,27 +38,34 @@ report, a review finding or a failing test, given in its commit message.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 740.7 ps at SS, every mode | partition +11.6 ps (sign-off, func, shift, capture, SS and FF); top -25.9 ps in func at SS (sign-off, 128 ends at input port registers), met in shift and capture | p7, t16 |
-| Hold | every mode, SS and FF | partition +12.7 ps (sign-off); top -5.1 ps in func at SS and -33.3 ps in capture (sign-off, at the in_data port registers), met in shift | p7, t16 |
+| Clock, setup | 740.7 ps at SS, every mode | partition +11.6 ps (sign-off, all modes, SS and FF); top -22.3 ps in func at SS at 26 register paths from the export read pointer, every port path met, shift and capture met | p8, t19 |
+| Hold | every mode, SS and FF | partition +12.7 ps; top -2.6 ps in capture at FF at one register path, met elsewhere | p8, t19 |
 | Latency | at most 16 cycles | 13 cycles on both streams | bench `workload` |
 | Pass | at most 144 cycles | 140 cycles | bench `workload` |
-| Partition utilisation | 66% | 66.0% | p7 |
-| Outline | about 1.25:1, channels at most 10 um | 337.554 x 270.0 um, 1.250:1, channels 4.008 um; die 91,140 um2 (goal 92,500), partition 15,173 um2 (goal 15,400) | t16, p7 |
-| SLVT | at most 28% of cells | 0% at both levels | check-slvt on t16, p7 |
-| Hold buffers | under 7% of cell area, all levels together | 4.53% over all levels (top 5.83% of its own area, partition 3.87%) | check-hold on t16, p7 |
-| Scan chains | within 5%, no group over 25% | partition 6 x 1,041; top 32 chains within 0.43%, groups 13.8% (each partition), 22.3% (top A), 22.7% (top B), 24 lockup latches | check-chains on t16 |
-| Stagger slots | k T/6 within 83.3 ps, high time 45 to 55% | every slot within 26.2 ps at SS, 24.2 ps at TT, 12.7 ps at FF; high time 50.2 to 50.8%; taps 12/1, 32/5, 56/0 | stagger script on t16 |
-| Static IR, partition | 0.5% | 0.38% (VSS), 0.26% (VDD) | p7 |
-| Static IR, top | 1.9% | 4.05% on VDD with each partition at its measured 122.11 mW (1.42% VDD, 1.12% VSS with the partitions left out) | t16, sign-off `--only power,ir` |
+| Partition utilisation | 66% | 66.0% | p8 |
+| Outline | about 1.25:1, channels at most 10 um | 337.554 x 270.0 um, 1.250:1, channels 4.008 um; die 91,140 um2 (goal 92,500), partition 15,173 um2 (goal 15,400) | t19, p8 |
+| SLVT | at most 28% of cells | 0% at both levels | check-slvt on t19, p8 |
+| Hold buffers | under 7% of cell area, all levels together | 5.58% over all levels (top 8.89% of its own area, partition 3.87%) | check-hold on t19, p8 |
+| Scan chains | within 5%, no group over 25% | partition 6 x 1,041; top 32 chains within 0.43%, groups 13.8% (each partition), 22.3% (top A), 22.7% (top B), 24 lockup latches | check-chains on t19 |
+| Stagger slots | k T/6 within 83.3 ps, high time 45 to 55% | every slot within 20.3 ps at SS, 8.5 ps at TT, 8.9 ps at FF; high time 50.0 to 50.9%; taps 12/1, 32/3, 54/5 | stagger script on t19 |
+| Static IR, partition | 0.5% | 0.38% (VSS), 0.27% (VDD) | p8 |
+| Static IR, top | 1.9% | 4.06% (VDD), 3.29% (VSS) with each partition at its own run's power | t19 |
 | Shift-workload IR | 3% at 1.25 x, both levels | 0.63% (VSS), 0.47% (VDD) | shift IR script on t16, p7 |
-| Cells | about 70,000 a partition, 30,000 top | partition 39,597 synthesized, 48,709 routed; top 61,680 synthesized, 89,106 routed | p7, t16 |
-| Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 20/20; partition 30/30 and 19/20 | sign-off function checks |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off function checks |
+| Cells | about 70,000 a partition, 30,000 top | partition 39,597 synthesized, 48,709 routed; top 61,674 synthesized, 96,302 routed | p8, t19 |
+| Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 20/20; partition 30/30 and 19/20 | sign-off of t19, p8 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off of t19, p8 |
 
 `LANES` is 2, the top of its range, because the partition synthesizes to
 about 40,000 cells against the estimated 70,000. No logic was added to reach
 the estimate. Figures that rest on the SRAM models are estimates, because
 the macros have typical views only.
+
+The top's port budgets count from the mean clock arrival at its registers.
+Sign-off's constraints add that mean as a number in each corner's session;
+counted from the register nearest the mean, as up to run t16, every port
+path carried about 90 ps (setup) to 110 ps (hold) of that register's
+derated latency, which the interface's budgets do not contain
+(`runs/runs.rst`, Clock arrivals on t16).
 
 ## What is closed and what is open
 
@@ -61,48 +75,43 @@ Closed:
   testbench of twelve runs. Sign-off's lock, design, bench, coverage and
   mutant checks pass at both levels.
 - The partition, from RTL to GDS on its 166.752 x 90.99 um outline, with
-  SIGNOFF PASS in all three modes at SS and FF (run p7).
-- The 1.25:1 outline, derived in the specification and checked by the
-  floorplan check (aspect 1.22 to 1.28, channels at most 10 um, partition
-  utilisation 65 to 67%).
-- The stagger on the routed top at SS, TT and FF, with the detector clocked
-  from the delay line's input and the shift mode's taps taken from the
-  routed layout.
-- The shift-mode cut, asserted in the shift simulation on every scan flop and
-  clock gate of both levels.
-- Hold-buffer share, chains and groups, SLVT and shift-workload IR.
+  SIGNOFF PASS in all three modes at SS and FF (run p8, recorded in
+  `runs/signoff.csv`).
+- The levels check at the top, with each partition's power taken from its
+  own sign-off run.
+- The top's port paths in every mode at SS and FF, the stagger (review
+  finding R12 closed with the farther tap), the shift-mode cut, the
+  1.25:1 outline, hold-buffer share, chains and groups, SLVT and
+  shift-workload IR.
+- The grid's V6 spacing and the M4 pads of the memories' supply vias at
+  both levels.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure and cause:
 
-- Top setup in func at SS: -25.9 ps at 128 input port registers
-  (`in_valid` to `u_input.ready_q` worst), whose clock on the routed tree
-  arrives up to 110 ps before the mean that the port budgets count from.
-  The flow gate of a clean rebuild reads -42.4 ps.
-- Top hold in func (-5.1 ps at SS, -4.1 ps at FF) and in capture (-33.3 ps
-  at SS, 981 ends), all at the `in_data` port registers, for the same cause.
-  The flow gate of a clean rebuild reads -1.2 ps.
-- Top IR: 4.05% on VDD against the top's share of 1.9%, once the partitions
-  draw their measured power. M8 and M9 already carry the widest straps that
-  the layer rules allow, so the split of the 3% between the levels or the
-  bump map must change.
-- Top DRC: 71,387 V6 spacing markers in the band's M2 to M7 via stacks of the
-  power grid, and 442 M4 width markers inside `u_part1` by its memories,
-  which the partition's own sampled deck did not meet.
-- Flat timing of the routed hierarchy misses func setup at SS by 10.5 ps at
-  17 ends.
-- The capture-mode timing views of the partition differ from flat timing at
-  `scan_en` by 11.7 to 18.0 ps against the model check's 5 ps.
-- Sign-off's levels and record checks need a partition run on the current
-  files and a passing top run.
-- The stagger loop can end its calibration window on the farther of the two
-  taps around one period (review finding R12). The cost is one fine step,
-  21.6 ps at SS, within the 83.3 ps tolerance with the measured tree
-  mismatch.
-- Global routing of the top uses a reserve of 10% of the tracks for
-  detailed routing and is 4,074 tracks over that reserve (none over the raw
-  tracks); the route closes with no marker after the post-route mending.
-
-## Building and testing
+- Top setup in func at SS: -22.3 ps at 26 register paths from
+  `u_output.ex_read_ptr[0]` to the export stream's stage registers (flat
+  timing -27.0 ps); the post-route repair and one more repair on the
+  routed database did not mend them.
+- Top hold in capture at FF: -2.6 ps at one register path.
+- Top IR: 4.06% on VDD and 3.29% on VSS against the top's share of 1.9%.
+  Sign-off feeds each partition's current at the centres of its supply
+  straps; with the partition's own current map the grid reads 2.80% and
+  4.32%, because the partitions' memories sit in the die's corners, 77 um
+  from the nearest VSS bump. Three grid levers were solved and none
+  reaches 1.9%, and the top's figure plus the partition's 0.38% is not
+  within 2.4% either (`runs/top_grid.rst`).
+- Top DRC: 48 M5.W.3 markers in sign-off's sampled windows, the M5 pads
+  of the band's M2 to M7 supply stacks, which the cut pitch that cured the
+  V6 spacing left 336 nm long, an even multiple of the M5 width.
+- Top clocks: one pair-pipeline stage register on a port path lies 38.8 ps
+  after the mean at SS (43.2 ps at TT) against the 37.0 ps window.
+- Flat timing misses the same register paths as sign-off (-27.0 ps);
+  every path across the partitions' edges meets.
+- The shift constraints hold the stagger taps of run t16 (typical 32/5,
+  fast 56/0), while t19 locks at 32/3 and 54/5; sign-off timed shift at TT
+  and FF with t16's taps.
+- Release 1.0: `make signoff` from a clean checkout and sign-off's
+  `--release` were not run, because the top is not signed off.
 
 ## Building and testing
 
@@ -114,7 +123,8 @@ gate of each level, the early sign-off of each level's constraints, the
 floorplan and scan target checks, the SLVT, hold-buffer and chain checks,
 the shift simulation through the partition's chains and the equivalence of
 each level's last netlist with its RTL. `.ci/run` installs the Debian
-packages it needs and calls it. A run takes about an hour on this machine.
+packages it needs and calls it. A run takes about 50 minutes on this
+machine.
 
 `make signoff` rebuilds every level and runs the whole sign-off and the
 project's own scripts. It runs outside CI. `make handoff` builds the views
