@@ -245,7 +245,7 @@ what has been run, on the commit that the README names.
      - M8 and M9 sized from the measured power, roughly a quarter of each
        layer for each rail, with the sizing recorded in the runs.
      - Sign-off's ir at the top and the shift-workload IR check.
-     - open: the mesh is 2.0 um at 6.0 um on M8 and M9, the widest the rules allow; sign-off's ir on run t16 reads 4.05% on VDD with the partitions' measured power
+     - open: the mesh is 2.0 um at 6.0 um on M8 and M9, the widest the rules allow; sign-off's ir on run t19 reads 4.06% on VDD and 3.29% on VSS with each partition's own run's power, fed at the centres of its supply straps. With the partition's own current map per strap piece the grid reads 2.80% and 4.32% (t16), since the partitions' memories sit in the die's corners; three grid levers were solved and none reaches 1.9%
    * - R16
      - The output budgets (300 ps ``pp_*``, 370 ps ``ex_*``) leave no room
        for the block's clock insertion if they count from the ``clk`` pin:
@@ -268,7 +268,7 @@ what has been run, on the commit that the README names.
        figure is taken from the real bump map.
      - Sign-off's ir at the top for both rails, and the shift-workload IR
        check.
-     - open: VSS has 17 bumps and no corner; sign-off's ir on run t16 fails on VDD (4.05%)
+     - open: VSS has 17 bumps and no corner, 77 um from the partitions' memories in the die's corners; sign-off's ir on run t19 fails both rails (4.06% VDD, 3.29% VSS), and moving or recolouring the bump array was solved no better
    * - R18
      - A mirrored partition's M5 pins land a few nanometres off the top's M5
        tracks unless its x position keeps the track grid.
