@@ -9,33 +9,37 @@ fill, taps or macros. Overflow is the global router's count of tracks over
 capacity, before detailed routing. DRC is the router's violation count after
 detailed routing.
 
-==========  ============  ==================  ========  ========  =======  ========  =====  ===========  =====
-Run         Level         Stage reached       WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2     Util
-==========  ============  ==================  ========  ========  =======  ========  =====  ===========  =====
-p1          hb_partition  final (GDS)         +8.4      0         +10.9    2         0      6,894        65.6%
-p2          hb_partition  final (GDS)         -46.7     -21,639   +16.1    1         0      6,955        66.0%
-p3          hb_partition  final (GDS)         +13.9     0         +13.4    1         0      6,874        65.4%
-p4          hb_partition  final (GDS)         +8.5      0         +24.5    n/a       3      6,879        65.5%
-p5          hb_partition  final (GDS)         +13.4     0         +13.2    2         0      6,887        65.5%
-p6          hb_partition  final (GDS)         +6.0      0         +7.3     0         0      6,906        66.2%
-p7          hb_partition  final (GDS)         +3.9      0         +12.9    0         0      6,877        66.0%
-t1          columbine_hb  placement           +18.8     0         +18.7    n/a       n/a    9,979        74%
-t2          columbine_hb  clock tree          -196.5    -5,748    +10.2    n/a       n/a    10,807       80%
-t3          columbine_hb  placement           -268.3    -235,070  +17.4    n/a       n/a    10,374       n/a
-t4          columbine_hb  global route        n/a       n/a       n/a      275,000   n/a    n/a          n/a
-t5          columbine_hb  global route        n/a       n/a       n/a      3,600     n/a    n/a          n/a
-t6          columbine_hb  global route        -119.4    -119,160  +15.4    33        n/a    12,794       n/a
-t7          columbine_hb  clock tree          -119.0    -202,158  +9.0     36        n/a    12,020       n/a
-t8          columbine_hb  final (GDS)         -68.9     n/a       +5.6     35        0      13,100       86.8%
-t9          columbine_hb  global route        -217.5    -341,892  -1.6     31,376    n/a    14,517       85.9%
-t10         columbine_hb  global route        -103.8    -186,240  -3.2     7,259     n/a    13,477       84.8%
-t11         columbine_hb  global route        -76.3     -65,416   -14.8    11,745    n/a    13,762       85.1%
-t12         columbine_hb  global route        -112.2    -205,468  -24.2    7,855     n/a    13,632       85.0%
-t13         columbine_hb  global route        -117.7    -231,180  +2.7     2,315     n/a    14,154       85.5%
-t14         columbine_hb  final (GDS)         -59.4     -21,038   +0.6     0 (4,562) 0      14,334       85.7%
-t15         columbine_hb  global route        -75.9     -129,003  +5.4     0 (4,156) n/a    13,136       84.4%
-t16         columbine_hb  final (GDS)         -32.8     -2,325    +4.2     0 (4,074) 0      13,774       85.1%
-==========  ============  ==================  ========  ========  =======  ========  =====  ===========  =====
+=====  ============  =============  ======  ========  =======  =========  =====  ========  =====
+Run    Level         Stage reached  WNS ps  TNS ps    Hold ps  Overflow   DRC    Area um2  Util
+=====  ============  =============  ======  ========  =======  =========  =====  ========  =====
+p1     hb_partition  final (GDS)    +8.4    0         +10.9    2          0      6,894     65.6%
+p2     hb_partition  final (GDS)    -46.7   -21,639   +16.1    1          0      6,955     66.0%
+p3     hb_partition  final (GDS)    +13.9   0         +13.4    1          0      6,874     65.4%
+p4     hb_partition  final (GDS)    +8.5    0         +24.5    n/a        3      6,879     65.5%
+p5     hb_partition  final (GDS)    +13.4   0         +13.2    2          0      6,887     65.5%
+p6     hb_partition  final (GDS)    +6.0    0         +7.3     0          0      6,906     66.2%
+p7     hb_partition  final (GDS)    +3.9    0         +12.9    0          0      6,877     66.0%
+p8     hb_partition  final (GDS)    +3.9    0         +12.9    0          0      6,877     66.0%
+t1     columbine_hb  placement      +18.8   0         +18.7    n/a        n/a    9,979     74%
+t2     columbine_hb  clock tree     -196.5  -5,748    +10.2    n/a        n/a    10,807    80%
+t3     columbine_hb  placement      -268.3  -235,070  +17.4    n/a        n/a    10,374    n/a
+t4     columbine_hb  global route   n/a     n/a       n/a      275,000    n/a    n/a       n/a
+t5     columbine_hb  global route   n/a     n/a       n/a      3,600      n/a    n/a       n/a
+t6     columbine_hb  global route   -119.4  -119,160  +15.4    33         n/a    12,794    n/a
+t7     columbine_hb  clock tree     -119.0  -202,158  +9.0     36         n/a    12,020    n/a
+t8     columbine_hb  final (GDS)    -68.9   n/a       +5.6     35         0      13,100    86.8%
+t9     columbine_hb  global route   -217.5  -341,892  -1.6     31,376     n/a    14,517    85.9%
+t10    columbine_hb  global route   -103.8  -186,240  -3.2     7,259      n/a    13,477    84.8%
+t11    columbine_hb  global route   -76.3   -65,416   -14.8    11,745     n/a    13,762    85.1%
+t12    columbine_hb  global route   -112.2  -205,468  -24.2    7,855      n/a    13,632    85.0%
+t13    columbine_hb  global route   -117.7  -231,180  +2.7     2,315      n/a    14,154    85.5%
+t14    columbine_hb  final (GDS)    -59.4   -21,038   +0.6     0 (4,562)  0      14,334    85.7%
+t15    columbine_hb  global route   -75.9   -129,003  +5.4     0 (4,156)  n/a    13,136    84.4%
+t16    columbine_hb  final (GDS)    -32.8   -2,325    +4.2     0 (4,074)  0      13,774    85.1%
+t17    columbine_hb  final (GDS)    -159.3  -10,439   -2.3     n/a        0      14,163    85.5%
+t18    columbine_hb  final (GDS)    -30.2   -3,511    -7.6     n/a        0      14,201    85.6%
+t19    columbine_hb  final (GDS)    -30.2   -3,511    -7.6     n/a        0      14,201    85.6%
+=====  ============  =============  ======  ========  =======  =========  =====  ========  =====
 
 The top's utilisation is that of the band's rows by its own cells, where it
 was read. Top runs before t4 used the planned band of 54 um. From t9 on the
@@ -497,7 +501,7 @@ marker after the change, and its V3 to V5 sections found the same markers
 as on p7 in every other rule.
 
 Run p8 is p7 from the clock tree on, with the current capture constraints
-and the remade vias: setup +3.9 ps and hold +31.2 ps at the flow gate,
+and the remade vias: setup +3.9 ps and hold +12.9 ps at the flow gate,
 66.0%, 48,709 cells, no router violation. A whole sign-off run on it
 (`signoff run signoff/hb_partition.toml --record`, 19 minutes at eight
 threads) gave SIGNOFF PASS:
@@ -572,10 +576,20 @@ miss is one stage register of the pair-pipeline stream that lies on a port
 path, 1.8 ps outside the window at SS and 6.1 ps at TT. The record check
 failed only because its pending row was still listed; the row is gone.
 
-On t19 the groups' mean arrivals against the reference register were, at
-SS and FF, within 7 ps for the top's groups and the force bus's port
-registers, and +14.0 to +14.5 ps for the stream ports
-(``flow/checks/clock_arrivals.tcl`` on sign-off's database of t19). The
-stagger script met every target at the three corners (worst slot 20.3 ps
-at SS), with the loop locking at 12/1, 32/3 and 54/5, where the shift
+The groups' mean arrivals on t19 against the register nearest the mean,
+from ``flow/checks/clock_arrivals.tcl`` on sign-off's database of t19
+(shift was not tabled on t19):
+
+====================  ========  =====  =====  ===========  ============
+Mode, corner          Mean      Top A  Top B  Force bus    Stream ports
+                                              port regs.   regs.
+====================  ========  =====  =====  ===========  ============
+func, SS              608.3 ps  -3.8   -3.5   +0.1         +14.0
+func, FF              352.9 ps  -6.9   +1.5   -2.5         +14.0
+capture, SS           576.5 ps  -3.4   -3.1   +0.5         +14.5
+capture, FF           332.2 ps  -6.7   +1.8   -2.3         +14.3
+====================  ========  =====  =====  ===========  ============
+
+The stagger script met every target at the three corners (worst slot 20.3
+ps at SS), with the loop locking at 12/1, 32/3 and 54/5, where the shift
 constraints still hold t16's 32/5 and 56/0 at TT and FF.
