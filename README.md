@@ -27,9 +27,9 @@ budgets, which the flow does not read. Sign-off read the constraints of
 commit c03e0b8. A clean rebuild of the landed files, as CI runs it, does
 not give t19 exactly (its flow gate read -26.4 ps of setup and -6.6 ps of
 hold, against t19's -30.2 and -7.6). The top's bench, coverage and mutant
-figures come from the sign-off run of t19. Runs are described in
-`runs/runs.rst`, the top's grid and its drop in `runs/top_grid.rst`; the
-partition's picture is `doc/images/hb_partition.png`.
+figures come from the sign-off run of t19. The runs are described in the
+document Runs, and the top's grid and its drop in Top power grid, both in
+the runs folder, with the sign-off figures of each level.
 
 RTL freeze is declared at commit c52f707. A later RTL change needs a reason from a
 report, a review finding or a failing test, given in its commit message.
@@ -65,7 +65,7 @@ Sign-off's constraints add that mean as a number in each corner's session;
 counted from the register nearest the mean, as up to run t16, every port
 path carried about 90 ps (setup) to 110 ps (hold) of that register's
 derated latency, which the interface's budgets do not contain
-(`runs/runs.rst`, Clock arrivals on t16).
+(Runs, section Clock arrivals on t16).
 
 ## What is closed and what is open
 
@@ -75,8 +75,8 @@ Closed:
   testbench of twelve runs. Sign-off's lock, design, bench, coverage and
   mutant checks pass at both levels.
 - The partition, from RTL to GDS on its 166.752 x 90.99 um outline, with
-  SIGNOFF PASS in all three modes at SS and FF (run p8, recorded in
-  `runs/signoff.csv`).
+  SIGNOFF PASS in all three modes at SS and FF (run p8, recorded with
+  sign-off's figures in the runs folder).
 - The levels check at the top, with each partition's power taken from its
   own sign-off run.
 - The top's port paths in every mode at SS and FF, the stagger (review
@@ -86,7 +86,7 @@ Closed:
 - The grid's V6 spacing and the M4 pads of the memories' supply vias at
   both levels.
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open, each listed in sign-off's pending list with its figure and cause:
 
 - Top setup in func at SS: -22.3 ps at 26 register paths from
   `u_output.ex_read_ptr[0]` to the export stream's stage registers (flat
@@ -99,7 +99,8 @@ Open, each listed in `signoff/pending` with its figure and cause:
   4.32%, because the partitions' memories sit in the die's corners, 77 um
   from the nearest VSS bump. Three grid levers were solved and none
   reaches 1.9%, and the top's figure plus the partition's 0.38% is not
-  within 2.4% either (`runs/top_grid.rst`).
+  within 2.4% either (Top power grid, section Sign-off's map against the
+  study).
 - Top DRC: 48 M5.W.3 markers in sign-off's sampled windows, the M5 pads
   of the band's M2 to M7 supply stacks, which the cut pitch that cured the
   V6 spacing left 336 nm long, an even multiple of the M5 width.
