@@ -124,7 +124,7 @@ gate of each level, the early sign-off of each level's constraints, the
 floorplan and scan target checks, the SLVT, hold-buffer and chain checks,
 the shift simulation through the partition's chains and the equivalence of
 each level's last netlist with its RTL. `.ci/run` installs the Debian
-packages it needs and calls it. A run takes about 50 minutes on this
+packages it needs and calls it. A run takes 35 to 50 minutes on this
 machine.
 
 `make signoff` rebuilds every level and runs the whole sign-off and the
