@@ -13,7 +13,9 @@ the die's outline was corrected from 1.07:1 to 1.25:1 by reshaping the
 partitions, and that change was reviewed in the same way, from the
 requirements and the revised plan alone. R11 to R15 come from a review of the
 revised plan with the first pass's figures, and R16 to R20 from a review of
-the reshaped floorplan.
+the reshaped floorplan. R21 to R25 come from a review of the move of the
+partition's memories to its port edge and of how the memories' power is
+counted.
 
 Each finding below has a test or run that covers it. The status column says
 what has been run, on the commit that the README names.
@@ -292,3 +294,57 @@ what has been run, on the commit that the README names.
      - The specification derives the figure from the core.
      - Partition floorplan check and run p6 at 66.2%.
      - fixed in the specification
+   * - R21
+     - The current map that the partition's abstract is cut by does not exist
+       when the top is built: only a sign-off run writes the current files,
+       every run empties its folder, and a clean build makes the partition,
+       its abstract and the top before any sign-off.
+     - high
+     - The map is a product of the partition's flow, a static analysis of
+       its final database at the functional workload's power, and the top's
+       flow depends on it.
+     - A clean-checkout build and CI building the same top that sign-off
+       judges.
+     - open
+   * - R22
+     - An abstract whose supply pins are cut after the layout (4,037 VDD
+       pins) matches neither the partition's GDS nor the hand-off, and a
+       partition ECO would change the pins under a frozen top.
+     - high
+     - The partition makes its supply pins in its own final stage, as
+       further pins of VDD and VSS on its own M6 strap shapes, grouped by
+       region of the map with pins in proportion to each region's current.
+     - Sign-off's macros, lvs and routing checks at both levels, the
+       project's abstract check, and a region-by-region comparison of the
+       top's injected current with the partition's map.
+     - open
+   * - R23
+     - The move of the memories was judged with the layout tool's solver,
+       which read 2.41% where sign-off read 2.80% on the same abstract.
+       Scaled alike, the turned map's 1.87% on VDD is about 2.17% at the top.
+     - high
+     - Before the floorplan work, sign-off's power and ir checks are run on
+       the existing top with the turned map and the memories counted once.
+     - Sign-off's ir at both levels on the new layout.
+     - open
+   * - R24
+     - The plan's power and IR figures still carry the memories' power
+       twice: 31.5 mW of estimates were added on top of the memories'
+       Liberty power, so a partition is about 91 mW, not 122 mW.
+     - low
+     - The limits count each memory once, the specification restates the
+       figures, and the runs say which figures were taken under the old
+       count.
+     - The partition's recorded sign-off under the corrected limits.
+     - passes on run p8 (power and ir alone): 90.6 mW for a partition under
+       the corrected limits, against 122.1 mW before; the specification and
+       the runs restate the figures
+   * - R25
+     - The shift-workload IR uses the functional current map, in which the
+       memory row draws most current, while in shift the memories are idle
+       and the flops in the lanes draw it.
+     - low
+     - The shift-workload script uses a map of its own, or equal current per
+       strap piece.
+     - The shift-workload IR script on the new layout at both levels.
+     - open

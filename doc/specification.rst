@@ -134,16 +134,27 @@ Memories
 --------
 
 The block contains 2 + 4 x 9 = 38 macros. Their sizes come from the kit's
-LEF views. The power figures are the estimates used for IR analysis.
+LEF views. The estimate is the power that IR analysis must allow for each
+macro. Sign-off counts each macro's own Liberty power at the workload's
+activity (1.345 pJ a clock edge, so the figure at full rate below) and adds
+the extra power that the sign-off limits give for that macro. A partition's
+memories exceed their estimates by their Liberty power alone and get nothing
+added. The 64x256 gets 2.4 mW on top of its 3.6 mW, which brings it to its
+estimate.
 
-=========================  ====================  =====  ==============  ======  ======  ========  ======
-Instances                  Macro                 Count  Size (um)       um2     mW      um2 all   mW all
-=========================  ====================  =====  ==============  ======  ======  ========  ======
-``u_attr0``, ``u_attr1``   fakeram7_64x256       2      33.25 x 46.80   1,556   6.0     3,112     12
-``u_pos_*``, ``u_vel_*``   fakeregfile_128x64    24     8.36 x 33.60    281     4.0     6,742     96
-``u_ref_*``                fakeram7_128x64       12     16.72 x 21.60   361     2.5     4,334     30
-total                                            38                                     14,188    138
-=========================  ====================  =====  ==============  ======  ======  ========  ======
+=========================  ====================  =====  ==============  ======  ========  =======  ========
+Instances                  Macro                 Count  Size (um)       um2     Estimate  Liberty  um2 all
+                                                                                mW        mW
+=========================  ====================  =====  ==============  ======  ========  =======  ========
+``u_attr0``, ``u_attr1``   fakeram7_64x256       2      33.25 x 46.80   1,556   6.0       3.6      3,112
+``u_pos_*``, ``u_vel_*``   fakeregfile_128x64    24     8.36 x 33.60    281     4.0       7.3      6,742
+``u_ref_*``                fakeram7_128x64       12     16.72 x 21.60   361     2.5       3.6      4,334
+total                                            38                                                14,188
+=========================  ====================  =====  ==============  ======  ========  =======  ========
+
+Counted this way the macros draw about 2 x 6 + 24 x 7.3 + 12 x 3.6 = 230 mW at
+full rate. A 1R1W macro has two clock pins, which is why its Liberty figure is
+twice that of a single-port macro.
 
 Each partition contains ``u_pos_x``, ``u_pos_y``, ``u_pos_z``, ``u_vel_x``,
 ``u_vel_y``, ``u_vel_z`` (1R1W) and ``u_ref_x``, ``u_ref_y``, ``u_ref_z``
@@ -183,6 +194,13 @@ multiplexer depend on registers alone. ``pp_ready`` and ``ex_ready`` act in
 the cycle in which they arrive, on the hold enables of their port register
 and spare and on the stream's valid and last flags. A refused beat stays on
 the port, and the beat behind it waits in the spare.
+
+The buffer's read multiplexer of each stream is selected by registers, not
+by the pointers. A one-hot select of the four entries and the record being
+written is decoded from the pointers' next values and registered once for
+each 64-bit slice, and each slice of the stage loads on an enable formed
+from its own copy, so no pointer or pointer compare drives all 1,024 stage
+bits.
 
 The hold multiplexer of every port register and spare is written as a module
 of its own (``hb_enable_reg``), which synthesis keeps as a level of the
@@ -606,8 +624,12 @@ total                                                   about 280 mW
 ==========  ==========================================  ============
 
 Over the die of 0.093 mm2 that is 280 / 0.093 = 3.0 W/mm2 at 1.0 times and
-3.8 W/mm2 at 1.25 times. The top's M7 to M9 mesh is sized from this
-estimate.
+3.8 W/mm2 at 1.25 times. The first estimate was low by half: sign-off
+measured 122 mW for a partition on runs p6 to p8, of which 31.5 mW were
+memory estimates added on top of the memories' Liberty power. With each
+memory counted once, sign-off's power check gives a partition 90.6 mW on
+run p8 (Runs, section Memory power counted once), about 0.45 W for the
+block. The top's M7 to M9 mesh is sized from the measured figures.
 
 Static IR drop is limited to 3% per rail at 1.25 times the power of each
 workload (a full-rate integrate pass on random data, and shift with half the
