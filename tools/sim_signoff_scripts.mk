@@ -144,6 +144,32 @@ check-stagger-layout: scripts-inputs
 	if [ $$status -ne 0 ]; then echo "$@: missed or could not run; see $(SCRIPTS_BUILD)/stagger/"; exit 1; fi
 	@echo "$@: the stagger met its targets at every corner"
 
+# The shift constraints' lock taps, generated from the measurement above.
+# shift-taps writes them; check-shift-taps fails while the committed file
+# holds other taps than the layout's.
+stagger_logs = $(foreach corner,$(SCRIPTS_STAGGER_CORNERS),$(SCRIPTS_BUILD)/stagger/$(corner).log)
+SHIFT_TAPS := flow/constraints/$(SCRIPTS_TOP)_taps.sdc
+
+.PHONY: shift-taps check-shift-taps check-shift-taps-bad
+
+shift-taps: check-stagger-layout
+	python3 -B $(SCRIPTS)/stagger_taps.py $(stagger_logs) --parasitics $(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).spef \
+	  --write $(SHIFT_TAPS)
+
+check-shift-taps: check-stagger-layout
+	python3 -B $(SCRIPTS)/stagger_taps.py $(stagger_logs) --parasitics $(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).spef \
+	  --check $(SHIFT_TAPS)
+
+# Taps that differ from the lock points of a stored measurement
+check-shift-taps-bad:
+	@mkdir -p $(SCRIPTS_BUILD)/cases
+	@python3 -B $(SCRIPTS)/stagger_taps.py tests/cases/stagger_taps.log --parasitics none \
+	  --check tests/cases/stagger_taps_bad.sdc > $(SCRIPTS_BUILD)/cases/stagger_taps.log 2>&1; status=$$?; \
+	cat $(SCRIPTS_BUILD)/cases/stagger_taps.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^  miss  slow: " $(SCRIPTS_BUILD)/cases/stagger_taps.log; then \
+	  echo "$@: the taps check did not fail the changed slow tap"; exit 1; fi
+	@echo "$@: the taps check failed the changed tap, as it must"
+
 # A hub whose start tap puts the line past one and a half periods
 check-stagger-layout-bad: scripts-inputs
 	$(call scripts_fail,$(call stagger_env,slow) STAGGER_HUB_RTL=tests/cases/stagger_start_bad.sv \
@@ -212,4 +238,5 @@ check-shift-ir-supply-bad: $(SCRIPTS_IR)/partition/partition.txt $(SCRIPTS_BUMPS
 
 # Every script on the layouts and on its bad input
 check-signoff-scripts: check-flat-timing check-flat-timing-bad check-flat-timing-ports-bad check-stagger-layout \
+  check-shift-taps check-shift-taps-bad \
   check-stagger-layout-bad check-stagger-detector-bad check-shift-ir check-shift-ir-bad check-shift-ir-supply-bad
