@@ -2,9 +2,11 @@
 
 # Repair setup and hold again on extracted wires. The band's long routes
 # differ most from the placement estimate that the clock tree step repaired on.
-# Hold is repaired to the constraints' own uncertainty with 2 ps to spare, for
-# the difference between this extraction and sign-off's.
-repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# Hold is repaired with 12 ps to spare. On run t19 this session read up to
+# 11.8 ps more hold slack than sign-off at FF over the 400 worst endpoints of
+# each mode (median 1.1 ps), the most at the stream stage registers in
+# capture, where the test clock reaches them by another path than clk.
+repair_routed_timing -hold_margin 12 -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # Mend the markers that the repair's incremental routing can leave beside
 # the export port's registers
