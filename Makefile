@@ -71,7 +71,7 @@ endef
 # The top's cases hold no standard cells, so their utilisation misses too
 TOP_CASE_LEFS = $(filter-out %/$(PARTITION).lef,$(TOP_LEFS)) tests/cases/floorplan_top_bad_block.lef
 
-test-cases: test-scan-cut-bad
+test-cases: test-scan-cut-bad check-shift-taps-bad
 	$(call case_fails,tests/cases/floorplan_bad.def,flow/partition/targets.tcl,bad,$(PARTITION_LEFS),build/check_cases.log,\
 	  utilisation pin_sides macros keepouts scan_chains chain_balance)
 	$(call case_fails,tests/cases/floorplan_top_bad.def,flow/top/targets.tcl,placed,$(TOP_CASE_LEFS),\

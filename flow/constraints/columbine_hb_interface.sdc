@@ -137,13 +137,17 @@ if {$mode in {shift capture}} {
 # The locked loop holds the tap at which the six delay units add up to one
 # test clock period, and that tap differs by corner. Shift and capture come
 # after the calibration window, so each corner is timed with its own lock
-# point, found from the layout's delays. While test_mode is low the loop is in
-# reset and holds its start tap.
+# point, which the stagger measurement of the routed layout gives (the taps
+# file is generated from it). While test_mode is low the loop is in reset and
+# holds its start tap. The flow times the test clock aligned through the
+# bypass, where the tap sets only the delay line's own paths, so it keeps the
+# start tap and does not depend on the layout that it builds.
 set role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
-if {$mode eq "func"} {
+if {$mode in {func flow}} {
   lassign {15 0} coarse fine
 } else {
-  lassign [dict get {slow {12 1} typical {32 5} fast {56 0}} $role] coarse fine
+  source [file join [file dirname [info script]] columbine_hb_taps.sdc]
+  lassign [dict get $locked_taps $role] coarse fine
 }
 for {set bit 0} {$bit < 6} {incr bit} {
   # Stagger loop: coarse tap bit as the loop holds it in this mode and corner
