@@ -5,13 +5,20 @@
 # before detailed routing), GATE_PENDING and GATE_NAME. Each check prints
 # one line. A miss fails the run unless signoff/pending lists the key that
 # the line names.
+#
+# With GATE_CORNER (slow or fast) the session loads that corner alone and
+# judges setup at slow and hold at fast, and with GATE_SDC it reads that
+# constraints file after the parasitics, as sign-off's sessions do, in place
+# of the stage's written constraints.
 set name $::env(GATE_NAME)
 set odb $::env(GATE_ODB)
 set stage [file rootname $odb]
-puts "check_flow: $name, $odb"
+set corners [expr {[info exists ::env(GATE_CORNER)] ? $::env(GATE_CORNER) : {slow fast}}]
+set own_sdc [expr {[info exists ::env(GATE_SDC)] ? $::env(GATE_SDC) : ""}]
+puts "check_flow: $name, $odb, corners $corners"
 
-define_corners slow fast
-foreach corner {slow fast} {
+define_corners {*}$corners
+foreach corner $corners {
   foreach lib $::env(GATE_[string toupper $corner]_LIBS) {
     read_liberty -corner $corner $lib
   }
@@ -19,14 +26,24 @@ foreach corner {slow fast} {
 read_db $odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# Read the constraints as the stage left them, and count names that match nothing
+# Read the constraints, and count names that match nothing
+proc read_constraints {file} {
+  sta::redirect_string_begin
+  read_sdc $file
+  set text [sta::redirect_string_end]
+  set ::unmatched [regexp -all -line {(not found|matches nothing|no objects)} $text]
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
-sta::redirect_string_begin
-read_sdc $stage.sdc
-set sdc_text [sta::redirect_string_end]
-set unmatched [regexp -all -line {(not found|matches nothing|no objects)} $sdc_text]
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+if {$own_sdc eq ""} {
+  read_constraints $stage.sdc
+} elseif {[llength $corners] == 1} {
+  set ::one_corner_session 1
+} else {
+  puts "check_flow: GATE_SDC needs GATE_CORNER, since the port budgets count from one corner's clock arrival"
+  exit 1
 }
 set routed_stage [file exists $::env(GATE_DRC)]
 # Leave out this gate's own extraction of an earlier run, which may no
@@ -34,7 +51,7 @@ set routed_stage [file exists $::env(GATE_DRC)]
 set spef_files [lsearch -all -inline -not [glob -nocomplain $stage*.spef] *.gate.spef]
 set extraction_fault ""
 if {[llength $spef_files]} {
-  foreach corner {slow fast} {
+  foreach corner $corners {
     set file [lsearch -inline -glob $spef_files *$corner*]
     if {$file eq ""} {
       set file [lindex $spef_files 0]
@@ -54,7 +71,7 @@ if {[llength $spef_files]} {
     estimate_parasitics -placement
     set parasitics "estimated from placement, since extraction failed"
   } else {
-    foreach corner {slow fast} {
+    foreach corner $corners {
       read_spef -corner $corner $spef
     }
     set parasitics extracted
@@ -62,6 +79,10 @@ if {[llength $spef_files]} {
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
+}
+
+if {$own_sdc ne ""} {
+  read_constraints $own_sdc
 }
 
 # Pending keys of the project's own scripts
@@ -88,7 +109,7 @@ proc gate {check ok text} {
   }
 }
 
-gate sdc [expr {!$unmatched}] "$unmatched constraints that match nothing"
+gate sdc [expr {!$::unmatched}] "$::unmatched constraints that match nothing"
 
 # Unconstrained endpoints
 sta::redirect_string_begin
@@ -148,10 +169,21 @@ if {$routed_stage} {
 }
 
 # Slack: setup at the slow corner, hold at the fast one
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-gate setup [expr {$setup >= 0}] [format "worst setup slack %.1f ps (%s)" $setup $parasitics]
-gate hold [expr {$hold >= 0}] [format "worst hold slack %.1f ps (%s)" $hold $parasitics]
+proc worst_path {side} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    return "no path"
+  }
+  return "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+}
+if {"slow" in $corners} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  gate setup [expr {$setup >= 0}] [format "worst setup slack %.1f ps (%s), %s" $setup $parasitics [worst_path max]]
+}
+if {"fast" in $corners} {
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  gate hold [expr {$hold >= 0}] [format "worst hold slack %.1f ps (%s), %s" $hold $parasitics [worst_path min]]
+}
 
 puts "check_flow: $misses missed"
 if {$misses} {

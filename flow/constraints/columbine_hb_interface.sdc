@@ -30,11 +30,14 @@ set_load 10 [all_outputs]
 # arrival for setup and its early one for hold, with no common path between
 # it and the capture register, and lost about 90 ps to the derates at SS.
 # The flow times two corners at once and counts from that register, as do the
-# group clocks of shift mode, whose delays count from their root.
+# group clocks of shift mode, whose delays count from their root. The flow's
+# gate times one corner a session and sets one_corner_session, so that it
+# counts the flow's budgets as sign-off does.
 if {[info commands port_delay] eq ""} {
   proc port_delay {command clock side value ports} {
     set caller_mode [uplevel 1 [list set mode]]
-    if {$caller_mode eq "flow" || [get_property [get_clocks $clock] is_generated]} {
+    set two_corners [expr {$caller_mode eq "flow" && ![info exists ::one_corner_session]}]
+    if {$two_corners || [get_property [get_clocks $clock] is_generated]} {
       $command {*}[at_mean_arrival $clock] $side $value $ports
       return
     }

@@ -132,11 +132,13 @@ $(TOP_BUILD)/final/$(TOP).gds: $(TOP_STAMPS)/final.sum
 final-top: $(TOP_BUILD)/final/$(TOP).gds
 
 # The flow's result: constraints, supply, routing, router violations and slack
+# The port budgets count from the mean clock arrival of one corner, so the
+# gate reads the constraints once for each corner, as sign-off does
 gate-top: $(TOP_RESULTS)/5_route.odb
-	GATE_NAME=$(TOP) GATE_ODB=$(abspath $<) GATE_PENDING=signoff/pending \
-	GATE_SLOW_LIBS="$(TOP_SLOW_LIBS)" GATE_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	$(foreach corner,slow fast,GATE_NAME=$(TOP) GATE_ODB=$(abspath $<) GATE_PENDING=signoff/pending \
+	GATE_SLOW_LIBS="$(TOP_SLOW_LIBS)" GATE_FAST_LIBS="$(TOP_FAST_LIBS)" GATE_CORNER=$(corner) GATE_SDC=$(TOP_SDC) \
 	GATE_DRC=$(abspath $(TOP_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt) \
-	  $(pnr_script) flow/common/check_flow.tcl
+	  $(pnr_script) flow/common/check_flow.tcl &&) true
 
 # Floorplan and scan targets on the placed and the routed layout, and the
 # bumps of the sign-off configuration against the layout's M9 straps
