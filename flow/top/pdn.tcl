@@ -27,9 +27,12 @@ add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 6.0 -offset 2.0
 
 # Stack the rails straight up to M7, since M3 to M6 carry the band's buses.
 # The default via arrays put the V6 cuts 34 nm apart, against the 45 nm
-# that V6 spacing needs, so the stacks take the partitions' cut pitch.
+# that V6 spacing needs. At a pitch of 78 nm a stack of five cuts, under the
+# narrower M7 straps, has an M5 pad of 336 nm, an even multiple of the M5
+# width that rule M5.W.3 forbids; at 80 nm it is 344 nm, and seven cuts come
+# to 504 nm, past the rule's range.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.080
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Space the M8 to M9 cuts wider than the rule's minimum, or the stream's wires
