@@ -24,6 +24,8 @@ help:
 	@echo "make synth-partition      synthesis of hb_partition into build/synth/"
 	@echo "make place-partition      floorplan, scan and placement into build/hb_partition/"
 	@echo "make route-partition      clock tree, global and detailed route"
+	@echo "make map-partition        current map of the routed partition at the workload's power"
+	@echo "make pins-partition       supply pins cut at the top's straps and shared out by the map"
 	@echo "make final-partition      final layout, netlist and GDS"
 	@echo "make abstract-partition   LEF and Liberty of the routed partition"
 	@echo "make check-partition      floorplan and scan targets on the placed and routed layout"

@@ -100,11 +100,12 @@ verdict pins [expr {![llength $wrong] && ![llength $missing] && ![llength $extra
   "$checked of [llength [$block getBTerms]] layout pins in the LEF. Other shapes or use: [some $wrong].\
   Missing: [some $missing]. Not in the layout: [some $extra]."
 
-# Hold each supply pin's shapes to the layout's straps on the strap layer
+# Hold the supply pins of each net, taken together, to the layout's straps on
+# the strap layer. The pins are pieces of the straps, so joined end to end
+# they must give every strap exactly, with no gap and no overlap.
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set mterm [$master findMTerm $net_name]
-  if {$net eq "NULL" || $mterm eq "NULL"} {
+  if {$net eq "NULL" || [$master findMTerm $net_name] eq "NULL"} {
     verdict supply_$net_name 0 "no $net_name net in the layout or no $net_name pin in the LEF"
     continue
   }
@@ -112,22 +113,45 @@ foreach net_name {VDD VSS} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq $strap_layer} {
-        lappend straps [box_text $box $x0 $y0]
-      }
-    }
-  }
-  set ports {}
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] eq $strap_layer} {
-        lappend ports [box_text $box]
+        lappend straps [list [expr {[$box yMin] - $y0}] [expr {[$box yMax] - $y0}] \
+          [expr {[$box xMin] - $x0}] [expr {[$box xMax] - $x0}]]
       }
     }
   }
   set straps [lsort -unique $straps]
-  set ports [lsort -unique $ports]
-  verdict supply_$net_name [expr {[llength $straps] && $straps eq $ports}] \
-    "[llength $ports] $strap_layer shapes in the LEF, [llength $straps] $strap_layer straps in the layout"
+  set pieces {}
+  set pins 0
+  foreach bterm [$net getBTerms] {
+    set mterm [$master findMTerm [$bterm getName]]
+    if {$mterm eq "NULL"} continue
+    incr pins
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq $strap_layer} {
+          lappend pieces [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+
+  # Join pieces that abut along one strap
+  set joined {}
+  set overlaps 0
+  foreach piece [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $pieces]]] {
+    lassign [lindex $joined end] bottom top low high
+    if {[llength $joined] && [lindex $piece 0] == $bottom && [lindex $piece 1] == $top && [lindex $piece 2] <= $high} {
+      if {[lindex $piece 2] < $high} {
+        incr overlaps
+      }
+      lset joined end 3 [expr {max($high, [lindex $piece 3])}]
+    } else {
+      lappend joined $piece
+    }
+  }
+  set joined [lsort $joined]
+  verdict supply_$net_name [expr {[llength $straps] && $joined eq $straps && !$overlaps}] \
+    "[llength $pieces] $strap_layer shapes in $pins pins of the LEF join into [llength $joined] straps,\
+    with $overlaps overlaps, against [llength $straps] $strap_layer straps in the layout"
 }
 
 # Every layer that the block routes on is blocked over the outline, and no other

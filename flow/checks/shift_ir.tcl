@@ -121,11 +121,93 @@ if {$level eq "partition"} {
     dict set drops $net [worst_drop $net -source_type FULL]
   }
 
+  # Map the shift current onto the pieces of the supply pins. Each cell draws
+  # from the straps of each net that it spans, or the nearest one, and from
+  # their pieces over it in proportion to its width.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set corner [sta::cmd_corner]
+  set cell_currents {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set current [expr {[lindex [sta::instance_power [sta::sta_to_db_inst [get_cells [$inst getName]]] $corner] 3] / $supply}]
+    lappend cell_currents [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $current]
+  }
+  set map [open $out/shift_map.csv w]
+  puts $map "net,pin,x_min_um,y_min_um,x_max_um,y_max_um,current_ma"
+  foreach net {VDD VSS} {
+    set straps [dict create]
+    foreach bterm [[$block findNet $net] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          dict lappend straps [expr {([$box yMin] + [$box yMax]) / 2}] \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]]
+        }
+      }
+    }
+    set centres [lsort -integer [dict keys $straps]]
+    if {![llength $centres]} {
+      puts "shift_ir.tcl: $net has no pin shapes to map the current onto"
+      exit 2
+    }
+    set pieces [dict create]
+    set piece_currents [dict create]
+    foreach centre $centres {
+      dict set pieces $centre [lsort -integer -index 0 [dict get $straps $centre]]
+      dict set piece_currents $centre [lrepeat [llength [dict get $pieces $centre]] 0.0]
+    }
+    foreach cell $cell_currents {
+      lassign $cell x_min y_min x_max y_max current
+      set first [expr {[lsearch -integer -sorted -bisect $centres [expr {$y_min - 1}]] + 1}]
+      set last [lsearch -integer -sorted -bisect $centres $y_max]
+      if {$first > $last} {
+        set y [expr {($y_min + $y_max) / 2}]
+        set first [lsearch -integer -sorted -bisect $centres $y]
+        if {$first < 0 || ($first < [llength $centres] - 1
+            && [lindex $centres [expr {$first + 1}]] - $y < $y - [lindex $centres $first])} {
+          incr first
+        }
+        set last $first
+      }
+      set share [expr {$current / ($last - $first + 1) / ($x_max - $x_min)}]
+      foreach centre [lrange $centres $first $last] {
+        set row [dict get $piece_currents $centre]
+        set slot 0
+        foreach piece [dict get $pieces $centre] {
+          set overlap [expr {min($x_max, [lindex $piece 2]) - max($x_min, [lindex $piece 0])}]
+          if {$overlap > 0} {
+            lset row $slot [expr {[lindex $row $slot] + $share * $overlap}]
+          }
+          incr slot
+        }
+        dict set piece_currents $centre $row
+      }
+    }
+    set mapped [tcl::mathop::+ {*}[concat {*}[dict values $piece_currents]]]
+    set drawn [expr {$power / $supply}]
+    puts [format "shift_ir.tcl: %s %.2f mA of the partition's %.2f mA mapped onto %d pieces" $net \
+      [expr {$mapped * 1e3}] [expr {$drawn * 1e3}] [llength [concat {*}[dict values $pieces]]]]
+    if {abs($mapped - $drawn) > 0.01 * $drawn} {
+      puts "shift_ir.tcl: the shift map of $net misses more than 1% of the current"
+      exit 2
+    }
+    foreach centre $centres {
+      foreach piece [dict get $pieces $centre] current [dict get $piece_currents $centre] {
+        lassign $piece x_min y_min x_max y_max pin
+        puts $map [format "%s,%s,%.3f,%.3f,%.3f,%.3f,%.6f" $net $pin [expr {double($x_min) / $dbu}] \
+          [expr {double($y_min) / $dbu}] [expr {double($x_max) / $dbu}] [expr {double($y_max) / $dbu}] [expr {$current * 1e3}]]
+      }
+    }
+  }
+  close $map
+  puts "shift_ir.tcl: shift current of every supply pin piece in $out/shift_map.csv"
+
   set result [open $out/partition.txt w]
   puts $result "power_w $power"
   dict for {net volts} $drops {
     puts $result "drop_${net}_v $volts"
   }
+  puts $result "shift_map [file normalize $out/shift_map.csv]"
   close $result
   puts [format "shift_ir.tcl: partition %.2f mW, worst drop VDD %.2f mV, VSS %.2f mV at 1.0 x, in %s" \
     [expr {$power * 1e3}] [expr {[dict get $drops VDD] * 1e3}] [expr {[dict get $drops VSS] * 1e3}] $out/partition.txt]
@@ -156,6 +238,113 @@ if {![llength $instances]} {
   puts "shift_ir.tcl: the top holds no $::env(IR_PARTITION)"
   exit 2
 }
+
+# Read the partition's shift map, one line a piece of its supply pins
+if {![dict exists $partition shift_map] || [catch {open [dict get $partition shift_map]} channel]} {
+  puts "shift_ir.tcl: $partition_file names no readable shift map"
+  exit 2
+}
+gets $channel header
+set shift_pieces [dict create]
+while {[gets $channel line] >= 0} {
+  set fields [split $line ,]
+  if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 6]]} {
+    puts "shift_ir.tcl: unparsed line of the shift map: $line"
+    exit 2
+  }
+  lassign $fields net pin x_min y_min x_max y_max current
+  dict lappend shift_pieces $net [list {*}[lmap value [list $x_min $y_min $x_max $y_max] {expr {round($value * 1000)}}] $current]
+}
+close $channel
+
+# Feed each partition where its shift map draws the current. The solver
+# splits an instance's power evenly over its supply pins, and the abstract
+# groups the pieces by the functional map, so each partition is swapped for
+# a copy of the abstract whose pins take the pieces in columns of equal shift
+# current. The copy has the same pins, and stays in this session.
+set master [[sta::sta_to_db_inst [lindex $instances 0]] getMaster]
+set master_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set groups [dict create]
+
+# Share each net's pieces out over its pins, in columns of equal current
+dict for {net pieces} $shift_pieces {
+  set names [lsort -dictionary [lmap mterm [$master getMTerms] {
+    expr {[regexp "^${net}(_\\d+)?\$" [$mterm getName]] && [$mterm getSigType] in {POWER GROUND} ? [$mterm getName] : [continue]}
+  }]]
+  set shapes {}
+  foreach name $names {
+    foreach mpin [[$master findMTerm $name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+          expr {round($value * 1000.0 / $master_dbu)}
+        }]
+      }
+    }
+  }
+  if {[lsort $shapes] ne [lsort [lmap piece $pieces {lrange $piece 0 3}]]} {
+    puts "shift_ir.tcl: the shift map's $net pieces are not the supply pins of [$master getName]"
+    exit 2
+  }
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $pieces]]
+  set total [tcl::mathop::+ {*}[lmap piece $ordered {lindex $piece 4}]]
+  set pins [llength $names]
+  set sums [lrepeat $pins 0.0]
+  set running 0.0
+  set share 0
+  set held 0
+  for {set index 0} {$index < [llength $ordered]} {incr index} {
+    lassign [lindex $ordered $index] x_min y_min x_max y_max current
+    if {$held && $share < $pins - 1} {
+      set target [expr {int(($running + $current / 2) / $total * $pins)}]
+      if {$target > $share || [llength $ordered] - $index <= $pins - 1 - $share} {
+        incr share
+        set held 0
+      }
+    }
+    dict lappend groups [lindex $names $share] [list $x_min $y_min $x_max $y_max]
+    lset sums $share [expr {[lindex $sums $share] + $current}]
+    set running [expr {$running + $current}]
+    incr held
+  }
+  puts [format "shift_ir.tcl: %s of %s, %.2f mA over %d pieces, %d pins of %.2f to %.2f mA" $net [$master getName] \
+    $total [llength $ordered] $pins [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums]]
+}
+
+# Write the copy and swap it in
+set lef [open $out/shift_abstract.lef w]
+set copy [$master getName]_shift
+puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\nUNITS\n  DATABASE MICRONS 1000 ;\nEND UNITS\n"
+puts $lef "MACRO $copy\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;"
+puts $lef [format "  SIZE %.3f BY %.3f ;" [expr {double([$master getWidth]) / $master_dbu}] [expr {double([$master getHeight]) / $master_dbu}]]
+foreach mterm [$master getMTerms] {
+  set name [$mterm getName]
+  puts $lef "  PIN $name\n    DIRECTION [$mterm getIoType] ;\n    USE [$mterm getSigType] ;\n    PORT"
+  if {[dict exists $groups $name]} {
+    puts $lef "      LAYER M6 ;"
+    foreach piece [dict get $groups $name] {
+      puts $lef [format "        RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $piece {expr {$value / 1000.0}}]]
+    }
+  } else {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        puts $lef [format "      LAYER %s ;\n        RECT %.3f %.3f %.3f %.3f ;" [[$box getTechLayer] getName] \
+          {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $master_dbu}}]]
+      }
+    }
+  }
+  puts $lef "    END\n  END $name"
+}
+puts $lef "END $copy\n\nEND LIBRARY"
+close $lef
+read_lef -library $out/shift_abstract.lef
+set shift_master [[ord::get_db] findMaster $copy]
+foreach instance $instances {
+  if {![[sta::sta_to_db_inst $instance] swapMaster $shift_master]} {
+    puts "shift_ir.tcl: [get_full_name $instance] could not take the shift copy of its abstract"
+    exit 2
+  }
+}
+puts "shift_ir.tcl: [llength $instances] partitions fed by their shift map, through $out/shift_abstract.lef"
 foreach instance $instances {
   set_pdnsim_inst_power -inst [get_full_name $instance] -power $partition_power
 }

@@ -47,7 +47,7 @@ PARTITION_PLACE_HOOKS := flow/partition/stitch.tcl flow/common/scan_stitch.tcl \
 PARTITION_CTS_HOOKS := flow/partition/cts_pre.tcl flow/partition/cts_post.tcl
 
 .PHONY: synth-partition floorplan-partition place-partition cts-partition grt-partition \
-  route-partition final-partition abstract-partition abstract-partition-early \
+  route-partition map-partition pins-partition final-partition abstract-partition abstract-partition-early \
   check-partition gate-partition early-partition image-partition signoff-partition-design signoff-partition-bench
 
 # Synthesis
@@ -118,12 +118,56 @@ $(PARTITION_RESULTS)/5_route.odb: $(PARTITION_STAMPS)/route.sum
 
 route-partition: $(PARTITION_RESULTS)/5_route.odb
 
-# Final database, parasitics, netlist and GDS
-$(eval $(call content_stamp,$(PARTITION_STAMPS)/final.sum,$(PARTITION_RESULTS)/5_route.odb,$(PARTITION_ROUTE_SETTINGS)))
+# Current map of the functional workload on the routed layout, binned into
+# columns and rows of regions over the die
+PARTITION_PINS := $(PARTITION_BUILD)/pins
+PARTITION_MAP_REGIONS := 4 3
+PARTITION_SUPPLY := 0.7
+PARTITION_MAP_LIBS = $(call asap7_corner_libs,typical,$(PARTITION_VT)) $(PARTITION_MACRO_LIBS)
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/map.sum,$(PARTITION_RESULTS)/5_route.odb flow/partition/current_map.tcl \
+  flow/constraints/$(PARTITION)_func.sdc flow/constraints/$(PARTITION)_interface.sdc,$(PARTITION_MAP_REGIONS) $(PARTITION_SUPPLY)))
+
+$(PARTITION_PINS)/current_map.csv: $(PARTITION_STAMPS)/map.sum
+	@echo "current map: $(PARTITION)"
+	@mkdir -p $(@D)
+	@MAP_ODB=$(abspath $(PARTITION_RESULTS)/5_route.odb) MAP_OUT=$(abspath $(@D)) MAP_LIBS="$(PARTITION_MAP_LIBS)" \
+	  MAP_SDC=$(abspath flow/constraints/$(PARTITION)_func.sdc) MAP_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  MAP_REGIONS="$(PARTITION_MAP_REGIONS)" MAP_SUPPLY=$(PARTITION_SUPPLY) \
+	  $(pnr_script) flow/partition/current_map.tcl > $(@D)/map.log 2>&1 || { tail -20 $(@D)/map.log; exit 1; }
+	@grep "^current_map.tcl: " $(@D)/map.log
+
+map-partition: $(PARTITION_PINS)/current_map.csv
+
+# Supply pins cut at the top's M7 straps and shared out by the map. The
+# stamp holds the lines of the top's grid script and settings that the cut
+# reads, so that other changes to the top leave the partition as it is.
+PARTITION_PINS_PER_NET := 48
+PARTITION_TOP_GRID := flow/top/pdn.tcl
+PARTITION_TOP_CHANNEL := $(shell sed -n 's/^export TOP_CHANNEL_WIDTH *= *//p' flow/top/config.mk)
+PARTITION_TOP_STRAPS := $(shell grep -E '^(set_voltage_domain|define_pdn_grid|add_pdn_stripe .*-layer M7)' $(PARTITION_TOP_GRID) | sha256sum | cut -c1-16)
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/pins.sum,$(PARTITION_RESULTS)/5_route.odb $(PARTITION_PINS)/current_map.csv \
+  flow/partition/supply_pins.tcl,$(PARTITION_PINS_PER_NET) $(PARTITION_TOP_CHANNEL) $(PARTITION_TOP_STRAPS)))
+
+$(PARTITION_RESULTS)/5_4_supply_pins.odb: $(PARTITION_STAMPS)/pins.sum
+	@echo "supply pins: $(PARTITION)"
+	@mkdir -p $(PARTITION_PINS)
+	@PINS_ODB=$(abspath $(PARTITION_RESULTS)/5_route.odb) PINS_OUT_ODB=$(abspath $@) \
+	  PINS_MAP=$(abspath $(PARTITION_PINS)/current_map.csv) PINS_TOP_GRID=$(abspath $(PARTITION_TOP_GRID)) \
+	  PINS_PER_NET=$(PARTITION_PINS_PER_NET) PINS_CHANNEL=$(PARTITION_TOP_CHANNEL) PINS_REPORT=$(abspath $(PARTITION_PINS)/pins.csv) \
+	  $(pnr_script) flow/partition/supply_pins.tcl > $(PARTITION_PINS)/pins.log 2>&1 || { tail -20 $(PARTITION_PINS)/pins.log; exit 1; }
+	@grep "^supply_pins.tcl: " $(PARTITION_PINS)/pins.log
+
+pins-partition: $(PARTITION_RESULTS)/5_4_supply_pins.odb
+
+# Final database, parasitics, netlist and GDS, from the layout with its
+# supply pins. The partition takes no metal fill, so that layout stands in
+# for the fill step's database.
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/final.sum,$(PARTITION_RESULTS)/5_4_supply_pins.odb,$(PARTITION_ROUTE_SETTINGS)))
 
 $(PARTITION_BUILD)/final/$(PARTITION).gds: $(PARTITION_STAMPS)/final.sum
 	@echo "final: $(PARTITION)"
-	$(partition_flow) do-finish do-gds
+	cp $(PARTITION_RESULTS)/5_4_supply_pins.odb $(PARTITION_RESULTS)/6_1_fill.odb
+	$(partition_flow) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@mkdir -p $(@D)
 	cp $(PARTITION_RESULTS)/6_final.def $(@D)/$(PARTITION).def
 	cp $(PARTITION_RESULTS)/6_final.v $(@D)/$(PARTITION).v

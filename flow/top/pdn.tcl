@@ -1,8 +1,9 @@
 # Top power grid
 
-# Connect every supply pin
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+# Connect every supply pin. The partition's supply comes as several pins of
+# each net (VDD, VDD_1, VDD_2 and so on), one for each group of strap pieces.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD(_[0-9]+)?$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS(_[0-9]+)?$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
