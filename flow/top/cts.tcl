@@ -14,6 +14,10 @@ set gated [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "
 unset_clock_latency [concat $gated [all_registers -clock_pins]]
 estimate_parasitics -placement
 
+# Move port registers that the tree clocked far from the mean arrival onto a
+# nearby leaf of the same branch
+source $::env(TOP_FLOW_DIR)/port_clocks.tcl
+
 # Repair setup and hold against them, then legalise
 repair_timing_helper
 detailed_placement

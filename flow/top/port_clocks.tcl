@@ -1,0 +1,151 @@
+# Top port register clocks
+
+# Move port registers that the tree clocked far from the mean arrival onto a
+# nearby leaf net of the same gated branch whose registers lie near the mean.
+# Sign-off holds every port register within 37 ps of the mean. The clock
+# tree step runs this on the placement estimate, which on run t19 read some
+# stream stage registers up to 34 ps earlier than the routed and extracted
+# layout did, so the route step runs it again on the extracted
+# layout (port_clocks_routed) and routes the nets it changed. The stream port
+# registers are clocked late on purpose (TOP_PORT_LATE) and get a wider window.
+set routed [expr {[info exists ::port_clocks_routed] && $::port_clocks_routed}]
+set port_window [expr {$routed ? 30.0 : 20.0}]
+set late_window [expr {$routed ? 33.0 : 32.0}]
+set leaf_window 8.0
+set reach 25.0
+set late_pattern {^u_output\.u_(pp|ex)_port\.(u_port/|u_spare/|port_valid_q|port_last|spare_valid|spare_last)}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the gate, multiplexer or port that a clock net's branch starts at
+proc branch_root {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list [$net getName] $inverted]
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|HB|INV)} [$master getName]]} {
+      return [list [[$driver getInst] getName] $inverted]
+    }
+    if {[string match INV* [$master getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+  utl::error FLW 951 "port_clocks.tcl: no branch root within 64 buffers of [$net getName]"
+}
+
+# Find the port registers: those that an input reaches or that reach an
+# output, the scan chains' heads and tails included, since sign-off times
+# the scan ports in func too. The test controls, constant in func, and the
+# reset, which has its own synchronizer, are left out.
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] { get_full_name $port }] \
+  {^(rst_n|scan_en|test_mode)$}]
+set data_outputs [lmap port [all_outputs] { get_full_name $port }]
+set port_cells [concat \
+  [get_fanout -from [get_ports $data_inputs] -flat -endpoints_only -only_cells] \
+  [get_fanin -to [get_ports $data_outputs] -flat -startpoints_only -only_cells]]
+set port_registers {}
+foreach cell $port_cells {
+  if {[get_full_name $cell] eq ""} continue
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL"} {
+    dict set port_registers [$inst getName] $inst
+  }
+}
+
+# Take the routed layout's wires from an extraction
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) port_clocks.spef]
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# Read the clock arrivals as the port budgets count them
+if {[info commands ::clock_arrival::sinks] eq ""} {
+  source $::env(SIGNOFF_SDC_HELPER)
+}
+set arrivals [dict get [::clock_arrival::sinks clk] slow]
+set mean [::clock_arrival::mean $arrivals]
+set leaves {}
+set register_arrival {}
+dict for {pin time} $arrivals {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  dict lappend leaves [$net getName] [list $time [$inst getLocation]]
+  dict set register_arrival [$inst getName] $time
+}
+puts [format "Clock tree: %d port registers, mean arrival of clk %.1f ps at %d registers" \
+  [dict size $port_registers] $mean [dict size $arrivals]]
+
+set moved 0
+set changed {}
+if {$routed} {
+  global_route -start_incremental
+}
+dict for {name inst} $port_registers {
+  if {![dict exists $register_arrival $name]} continue
+  set offset [expr {[dict get $register_arrival $name] - $mean}]
+  set window [expr {[regexp $late_pattern $name] ? $late_window : $port_window}]
+  if {abs($offset) <= $window} continue
+  set iterm [lindex [lmap iterm [$inst getITerms] { expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? $iterm : [continue]} }] 0]
+  set own [$iterm getNet]
+  set root [branch_root $own]
+  lassign [$inst getLocation] x y
+  set best ""
+  dict for {leaf sinks} $leaves {
+    if {$leaf eq [$own getName]} continue
+    set times [lmap sink $sinks { lindex $sink 0 }]
+    set leaf_offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    if {abs($leaf_offset) > $leaf_window} continue
+    set near [tcl::mathfunc::min {*}[lmap sink $sinks {
+      lassign [lindex $sink 1] sx sy
+      expr {(abs($sx - $x) + abs($sy - $y)) / double($dbu)}
+    }]]
+    if {$near > $reach} continue
+    set candidate [$block findNet $leaf]
+    if {[branch_root $candidate] ne $root} continue
+    if {$best eq "" || $near < [lindex $best 1]} {
+      set best [list $candidate $near $leaf_offset]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "Clock tree: %s is %+.1f ps from the mean, and no leaf of its branch within %.0f um lies near the mean" \
+      $name $offset $reach]
+    continue
+  }
+  lassign $best net distance leaf_offset
+  $iterm disconnect
+  $iterm connect $net
+  lappend changed $own $net
+  incr moved
+  puts [format "Clock tree: %s moved from %s (%+.1f ps) to %s (leaf mean %+.1f ps, %.1f um away)" \
+    $name [$own getName] $offset [$net getName] $leaf_offset $distance]
+}
+puts "Clock tree: $moved port registers moved to another leaf"
+
+# Route the changed leaves again from new guides
+if {$routed} {
+  foreach net [lsort -unique $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  if {$moved} {
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -droute_end_iter 64 -verbose 1
+  }
+} elseif {$moved} {
+  estimate_parasitics -placement
+}
