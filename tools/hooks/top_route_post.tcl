@@ -1,5 +1,10 @@
 # Columbine-HB top after detailed routing
 
+# Move port registers that the routed tree clocks far from the mean arrival
+# onto a nearby leaf, and route the changed leaves
+set ::port_clocks_routed 1
+source $::env(TOP_FLOW_DIR)/port_clocks.tcl
+
 # Repair setup and hold again on extracted wires. The band's long routes
 # differ most from the placement estimate that the clock tree step repaired on.
 # Hold is repaired with 12 ps to spare. On run t19 this session read up to
