@@ -26,8 +26,9 @@ GDS             ``columbine_hb`` with the four partitions       the final GDS of
                 merged, and ``hb_partition`` alone              levels                       to its own GDS
 netlist         routed netlists of both levels with scan. The   the final netlists           built, 6,246 scan flops in the
                 top instantiates ``hb_partition`` as a module                                 partition
-abstract        ``hb_partition`` LEF: pins, every layer from    the routed partition         built, equal to the layout (481
-                M1 to M6 blocked, the M6 supply straps                                       pins, 37 straps of each rail)
+abstract        ``hb_partition`` LEF: pins, every layer from    the routed partition with    built, equal to the layout (481
+                M1 to M6 blocked, the M6 supply straps cut      its supply pins              pins, 37 straps of each rail)
+                into pieces in 48 pins of each net
 timing          ``hb_partition`` Liberty for func, shift and    the routed partition and     built, checked in func and shift
                 capture at SS, TT and FF                        its SPEF (estimate)          (4.3 ps), fails in capture
 parasitics      one SPEF of each level                          the flow's extraction        built

@@ -593,6 +593,20 @@ Partitions route on M1 to M6 and expose their supply as M6 straps. The top
 routes on M1 to M7 and builds its grid on M7, M8 and M9. Its M7 straps cross
 the partitions' M6 straps, and M8 and M9 carry only power.
 
+The top's IR analysis sees a partition through its abstract, and feeds the
+partition's current at the centres of its supply pin shapes, split evenly
+over its supply pins. The partition therefore makes its supply pins in a
+stage of its own flow after routing. Each M6 strap is cut between the top's
+M7 crossings of its net, at places that hold for both x placements, and the
+pieces are grouped by region of the partition's current map (4 x 3 regions
+of the die), with pins in each region in proportion to the current drawn
+there. The map is a static power analysis of the routed partition at the
+functional workload's activity. Each net has 48 pins, named ``VDD``,
+``VDD_1`` to ``VDD_47`` and likewise for ``VSS``, and the top connects every
+pin whose name matches ``^VDD(_[0-9]+)?$`` or ``^VSS(_[0-9]+)?$``. The
+layout, GDS, LEF, netlist and timing views are all written after this
+stage.
+
 Of the bus bits, the 768 force bits and the 1,026 north-bound bits of the
 pair-pipeline stream cross the partitions on M7, and the 1,028 east-bound
 bits of the export stream stay in the band. Each pair of partitions has

@@ -593,3 +593,114 @@ capture, FF           332.2 ps  -6.7   +1.8   -2.3         +14.3
 The stagger script met every target at the three corners (worst slot 20.3
 ps at SS), with the loop locking at 12/1, 32/3 and 54/5, where the shift
 constraints still hold t16's 32/5 and 56/0 at TT and FF.
+
+Memory power counted once
+-------------------------
+
+The sign-off limits added each memory's estimate (4 mW a 1R1W, 2.5 mW a
+single-port macro) on top of the macro's own Liberty power, which sign-off
+counts at the workload's activity and which already exceeds the estimate
+(7.3 and 3.6 mW at full rate). The corrected limits add nothing to the
+partition's memories and 2.4 mW to each 64x256. Every power and IR figure
+above this section, and those of runs p6 to p8 and t16 to t19, was taken
+under the old count.
+
+Sign-off's power and ir checks on p8 under the corrected limits
+(`signoff run signoff/hb_partition.toml --only power,ir`, 18 minutes at four
+threads):
+
+::
+
+  PASS  power        3 of 3 items passed, 475 s
+          total: 90.61 mW on the run test=workload, mode func, corner TT
+  PASS  ir           2 of 2 items passed, 587 s
+          drop/VDD: 0.25614 % (at most 0.5), 1.79 mV at clkbuf_leaf_9_clk (16.74, 33.21)
+          drop/VSS: 0.38 % (at most 0.5), 2.66 mV at clkbuf_0__06836_ (67.014, 10.26)
+
+A partition draws 90.6 mW, against 122.1 mW before. Its VSS drop is the same,
+since it sits at a clock buffer away from the memories.
+
+The memory move checked by sign-off (R23)
+-----------------------------------------
+
+Before the floorplan was changed, sign-off's power and ir checks were run
+on t19 with the partition's current turned over, as if its memories stood on
+the port edge. Run p8's current files under the corrected limits were
+mirrored about the partition's horizontal centre line, each via moved to the
+nearest M6 strap of its net, and the abstract was cut into one pin a strap
+piece with pins in proportion to that current (4,115 a net), as in Top power
+grid, section Cutting the partition's supply straps. A scratch configuration
+named that abstract, a copy of t19's DEF with the new pins joined to their
+nets, and each partition at 90.611 mW (`--only power,ir`, 20 minutes at six
+threads):
+
+::
+
+  PASS  power        total: 457.7 mW on the run test=workload, mode func, corner TT
+  PASS  ir           drop/VDD: 1.4057 % (at most 1.9), 9.84 mV at u_part2 (1.247, 195.123)
+                     drop/VSS: 1.2347 % (at most 1.9), 8.64 mV at clkbuf_2_0__f__017765_ (133.272, 121.5)
+
+The move meets the top's 1.9% on both rails on t19's grid, so the side M7
+straps of the grid study were not added.
+
+Flow gate, hold margin, shift taps and supply stacks
+----------------------------------------------------
+
+The flow's gate read the stage's written constraints with both corners
+loaded, so it counted every port budget from the register nearest the mean
+and read -30.2 ps on the force bus, which sign-off does not see. It now
+reads the flow constraints once a corner, after the parasitics, with the
+mean arrival as a number, and names its worst path. On t19 it reads setup
+-27.0 ps from ``u_output.ex_read_ptr[0]`` to
+``u_output.u_ex_port.stage_data[52]``, sign-off's worst path, and hold +1.0
+ps at ``u_output.u_ex_port.u_port/q[393]`` (SI), sign-off's worst func and
+shift hold endpoint (+0.4 ps there).
+
+The flow's hold slack was compared with sign-off's at FF over the 400 worst
+endpoints of each mode on t19 (the flow's session: both corners, the
+stage's constraints, the flow's extraction):
+
+========  ======================  =====================
+Mode      Flow minus sign-off,    Flow minus sign-off,
+          median                  largest
+========  ======================  =====================
+func      1.1 ps                  9.5 ps
+shift     1.0 ps                  9.5 ps
+capture   1.1 ps                  11.8 ps
+========  ======================  =====================
+
+The largest differences are at the stream stage registers in capture, where
+the test clock reaches them by another path than ``clk``. The capture miss
+at ``u_output.u_pp_port.stage_data[55]`` read +4.7 ps in the flow and -2.6 ps
+in sign-off. The top's last repair now keeps 12 ps of hold margin, against 2.
+
+The shift constraints held t16's taps at TT and FF. They now read a
+generated file, written by ``make shift-taps`` from the stagger script's
+logs on the routed top, and ``make check-shift-taps`` (part of the project's
+sign-off scripts) fails while the committed taps differ from the layout's.
+Func and the flow keep the loop's start tap.
+
+The deck's M5 and V6 rules, run alone on t19's GDS as a diagnosis (KLayout,
+six minutes), flagged 88 M5.W.3 edges, all at the 45 five-cut M2 to M7 stacks
+under the narrower M7 straps, whose M5 pad is 336 nm wide at a cut pitch of
+78 nm. The same run flagged the rules that stock blocks break too (M5.W.2,
+M5.S.5, V6.M7.AUX.2), which sign-off does not judge. At a cut pitch of 80 nm
+the pad is 344 nm and the seven-cut pad 504 nm, past the rule's range.
+
+Port registers' clocks
+----------------------
+
+On t19 the sign-off port skew miss was a pair-pipeline stage register at
+the head or tail of a scan chain, which sign-off counts among the port
+registers in func, since the scan ports are timed there too. Its whole leaf
+of 41 stage registers came 34 to 37 ps after the mean by the flow's
+extraction (38.8 ps by sign-off's). On t19's
+own databases the placement estimate after the tree read the stream stage
+registers up to 34 ps earlier than the routed and extracted layout (median
+7.5 ps later). A script now moves each port register outside its window onto
+the nearest leaf of the same gated branch whose registers lie within 8 ps of
+the mean: after the tree on the estimate (window 20 ps), and after detailed
+routing on the extracted layout (30 ps), where it routes the changed leaves
+again. Run on t19's routed database, it moved ``stage_data[600]`` from +36.5
+to +9.3 ps and ``stage_data[520]`` from +32.9 to +11.2 ps, and the router
+left no violation.

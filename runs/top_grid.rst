@@ -16,6 +16,12 @@ M8     2.0 um           6.0 um          33%
 M9     2.0 um           6.0 um          33%
 =====  ===============  ==============  ===============
 
+Every figure in this document up to the section Memory move and supply pins
+was taken with each memory's power counted twice: the limits then added the
+specification's memory estimates on top of the memories' own Liberty power,
+so a partition drew 122.1 mW in its sign-off (runs p6 to p8). Counted once,
+a partition draws 90.6 mW on p8 (Runs, section Memory power counted once).
+
 Sizing
 ------
 
@@ -167,7 +173,7 @@ in mV.
 Cutting the partition's supply straps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/common/split_supply_pins.py`` reads the written abstract and cuts
+A script (since replaced, see below) read the written abstract and cut
 every supply strap between the top's M7 straps of its net, so that each
 piece holds one M7 crossing in both of the partition's placements (the west
 pair unmirrored in x, the east pair mirrored). With the top's M7 at a pitch
@@ -295,16 +301,14 @@ on the edge away from the band (Partition outline), so this change needs the
 same review as any change to the architecture.
 
 Sign-off of the top should read the map abstract, so that its figure is the
-one the grid must meet. The abstract follows each sign-off run of the
-partition, and the top's global connection must take the new pins (pin
-pattern ``^VDD(_[0-9]+)?$`` and ``^VSS(_[0-9]+)?$``).
-
-::
-
-  python3 flow/common/split_supply_pins.py build/hb_partition/abstract/hb_partition.lef \
-    --pitch 5.4 --strap VDD=4.7 --strap VSS=2.0 --place 0 --place 170.76:MY \
-    --current VDD=build/signoff/hb_partition/ir/VDD.current.csv \
-    --current VSS=build/signoff/hb_partition/ir/VSS.current.csv -o hb_partition_map.lef
+one the grid must meet. The figures above were taken with a script that cut
+the pins in the written LEF from a sign-off run's current files, with one
+pin a piece (up to 4,115 pins a net). That script was replaced by the
+partition's own supply-pin stage, which cuts the same pieces in the
+partition's database, groups them into 48 pins a net by the flow's own
+current map, and writes every view after it (Columbine-HB design
+specification, section Layers and bus crossing). The top's global connection
+takes the new pins (pin pattern ``^VDD(_[0-9]+)?$`` and ``^VSS(_[0-9]+)?$``).
 
 The side straps take 0.6 points off VSS for two lines of the grid script,
 and are worth adding as margin once the floorplan or the split has changed.
