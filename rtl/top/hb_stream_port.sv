@@ -1,24 +1,30 @@
 // Stream stage and port skid
 
-module hb_stream_port (
-  input  logic          clk,
-  input  logic          rst_n,
-  input  logic          port_live,
+module hb_stream_port #(
+  parameter int SLICES = 16
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              port_live,
 
-  input  logic          source_avail,
-  input  logic          source_last,
-  input  logic [1023:0] source_data,
-  output logic          source_take,
+  input  logic              source_avail,
+  input  logic [SLICES-1:0] source_slice_avail,
+  input  logic              source_last,
+  input  logic [1023:0]     source_data,
+  output logic              source_take,
 
-  output logic          port_valid,
-  input  logic          port_ready,
-  output logic          port_last,
-  output logic [1023:0] port_data
+  output logic              port_valid,
+  input  logic              port_ready,
+  output logic              port_last,
+  output logic [1023:0]     port_data
 );
+
+  localparam int SLICE_WIDTH = 1024 / SLICES;
 
   logic          stage_valid;
   logic          stage_last;
   logic [1023:0] stage_data;
+  logic          stage_room;
   logic          stage_move;
   logic          spare_valid;
   logic          spare_last;
@@ -31,8 +37,9 @@ module hb_stream_port (
 
   // The stage moves on the skid's registered room alone, so the port's
   // ready reaches only the hold enables and flags of the skid.
+  assign stage_room = ~stage_valid | ~spare_valid;
   assign stage_move = stage_valid & ~spare_valid;
-  assign source_take = source_avail & (~stage_valid | ~spare_valid);
+  assign source_take = source_avail & stage_room;
 
   assign port_free = port_ready | ~port_valid_q;
   assign port_load = port_free & (spare_valid | stage_move);
@@ -59,9 +66,13 @@ module hb_stream_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (source_take) begin
-      stage_data <= source_data;
+  // Each 64-bit slice of the stage loads on its own copy of the source's
+  // availability, so that no one net drives all 1,024 enables.
+  for (genvar s = 0; s < SLICES; s++) begin : g_stage
+    always_ff @(posedge clk) begin
+      if (source_slice_avail[s] & stage_room) begin
+        stage_data[SLICE_WIDTH*s +: SLICE_WIDTH] <= source_data[SLICE_WIDTH*s +: SLICE_WIDTH];
+      end
     end
   end
 
