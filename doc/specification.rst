@@ -528,13 +528,60 @@ so the 1.25:1 outline is reached by the partitions' shape at the same area.
 Run p6 routed the partition on this outline at 66.2%. Each axis column of the
 core is 54.9 um wide and holds its position, velocity and reference memories
 in 43.4 um (8.36 + 10 + 8.36 + 16.72 um, the 10 um being the channel between
-the facing pin edges). The memories stand 33.6 um tall on the edge away from
-the band, which leaves 55.2 um of rows between them and the port edge for the
-lanes.
+the facing pin edges), and the remaining 11.5 um east of the reference memory
+is the check channel.
+
+The nine memories stand in one row on the port edge, toward the band, so that
+the current they draw, most of the partition's, enters near the band's bumps
+and not in the die's corners. Their tops are in line 5.13 um (19 rows) below
+the core's top. The position and velocity memories reach down to y = 51.2 um
+and the reference memories to y = 63.2 um. The rows above the memory row form
+the port strip. The lanes fill the 48.1 um of rows below the position and
+velocity memories and the 12 um more under each reference memory, and in the
+channels the rows run through from the lanes to the strip. Nets between the
+strip and the lanes cross the memory row on M5 and M6 over the memories, whose
+obstructions end at M4, or through the channels.
+
+Macro placement sizes the strip from the port registers and ports that it
+finds in the netlist. For run p9c it gave these rows, from the core's top
+down:
+
+=============  ====  =======  ===================================================
+Band           Rows  Height   Contents
+=============  ====  =======  ===================================================
+buffer rows    4     1.08 um  a buffer on each of the 478 signal ports and the 195
+                              output registers (105.9 um2 at 70%)
+register rows  7     1.89 um  the 397 input registers (146.9 um2), filling half of
+                              each row
+keep-out       8     2.16 um  no cells over the memories (2 um keep-out)
+=============  ====  =======  ===================================================
+
+The input registers are fixed in the register rows at the floorplan, in 57
+slots 2.85 um apart, each above the axis column whose multiplier it feeds and
+within it in the order of its pin. The other half of each row takes their
+buffers, the clock tree's cells and the hold repair's cells. The output
+registers are the lanes' position registers, which also write the position
+memories, and the placer keeps them in the strip and in the read and write
+channels beside those memories' pins.
+
+The input registers must be fixed there. Left free (run p9b), the placer moves
+them down to the multipliers, anywhere from 9 to 89 um above the core's
+bottom. The clock gate that they share then feeds a tree over the whole lane
+area and is clocked 198 ps ahead of the mean clock arrival, against 183 ps in
+run p8, so that its enable from ``frc_valid``, which has only the port budget,
+missed setup by 8.4 ps at sign-off. A placement fence does not serve either (run p9),
+because the layout tool puts every buffer that repair adds on a fenced
+register's net into the fence, and the buffer trees to the multipliers turn
+back into the strip. That cost 42.5 ps of setup at placement.
+
+Run p9c routed this floorplan at 65.9% with no router violation and a global
+route overflow of one track. The flow gate read +1.4 ps of setup and +12.7 ps
+of hold, and sign-off's static drop was 0.29% on VDD and 0.32% on VSS, with
+the memories' power still counted twice.
 
 The floorplan check holds the routed partition to 66% within one point (65%
 to 67%). The clock tree and repair change the area a little from run to run
-(runs p1 to p6 lie between 65.4% and 66.2%), and one point is only about
+(runs p1 to p9c lie between 65.4% and 66.2%), and one point is only about
 three rows of the core, so the tolerance is no wider than that spread needs.
 
 Band

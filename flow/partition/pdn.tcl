@@ -23,8 +23,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Join the memories' M4 supply pins to the core's M5 straps that cross them.
 # Straps of the memories' own, denser or offset, kept the router from the
 # pins on the memories' edges. The grid keeps no halo above and below, so
-# the core's straps run up to each memory and the rows just above it are fed
-# as well as any other.
+# the core's straps run up to each memory and the rows of the port strip
+# above the memory row and of the lanes below it are fed as well as any
+# other.
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {2.0 0.0 2.0 0.0}
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
