@@ -62,19 +62,32 @@ foreach cell $port_cells {
 }
 
 # Take the routed layout's wires from an extraction
+set corners [lmap scene [sta::scenes] { $scene name }]
 if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join $::env(RESULTS_DIR) port_clocks.spef]
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  if {[llength $corners] == 1} {
+    read_spef $spef
+  } else {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  }
 }
 
 # Read the clock arrivals as the port budgets count them
 if {[info commands ::clock_arrival::sinks] eq ""} {
   source $::env(SIGNOFF_SDC_HELPER)
 }
-set arrivals [dict get [::clock_arrival::sinks clk] slow]
+# Judge the slow corner, or the session's only one
+set ::clock_tree_built 1
+set found [::clock_arrival::sinks clk]
+if {![dict size $found]} {
+  utl::error FLW 952 "port_clocks.tcl: no clock arrival at any register of clk"
+}
+set corner [expr {[dict exists $found slow] ? "slow" : [lindex [dict keys $found] 0]}]
+set arrivals [dict get $found $corner]
 set mean [::clock_arrival::mean $arrivals]
 set leaves {}
 set register_arrival {}
@@ -85,8 +98,8 @@ dict for {pin time} $arrivals {
   dict lappend leaves [$net getName] [list $time [$inst getLocation]]
   dict set register_arrival [$inst getName] $time
 }
-puts [format "Clock tree: %d port registers, mean arrival of clk %.1f ps at %d registers" \
-  [dict size $port_registers] $mean [dict size $arrivals]]
+puts [format "Clock tree: %d port registers, mean arrival of clk %.1f ps at %d registers, corner %s" \
+  [dict size $port_registers] $mean [dict size $arrivals] $corner]
 
 set moved 0
 set changed {}
