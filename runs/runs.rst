@@ -20,6 +20,10 @@ p5     hb_partition  final (GDS)    +13.4   0         +13.2    2          0     
 p6     hb_partition  final (GDS)    +6.0    0         +7.3     0          0      6,906     66.2%
 p7     hb_partition  final (GDS)    +3.9    0         +12.9    0          0      6,877     66.0%
 p8     hb_partition  final (GDS)    +3.9    0         +12.9    0          0      6,877     66.0%
+p9     hb_partition  clock tree     -39.4   n/a       +20.3    n/a        n/a    n/a       63.6%
+p9b    hb_partition  final (GDS)    -7.5    -7.5      +12.8    2          0      6,889     66.1%
+p9c    hb_partition  final (GDS)    +1.4    0         +12.7    1          0      6,864     65.9%
+p10    hb_partition  final (GDS)    +1.4    0         +12.7    1          0      6,864     65.9%
 t1     columbine_hb  placement      +18.8   0         +18.7    n/a        n/a    9,979     74%
 t2     columbine_hb  clock tree     -196.5  -5,748    +10.2    n/a        n/a    10,807    80%
 t3     columbine_hb  placement      -268.3  -235,070  +17.4    n/a        n/a    10,374    n/a
@@ -39,6 +43,7 @@ t16    columbine_hb  final (GDS)    -32.8   -2,325    +4.2     0 (4,074)  0     
 t17    columbine_hb  final (GDS)    -159.3  -10,439   -2.3     n/a        0      14,163    85.5%
 t18    columbine_hb  final (GDS)    -30.2   -3,511    -7.6     n/a        0      14,201    85.6%
 t19    columbine_hb  final (GDS)    -30.2   -3,511    -7.6     n/a        0      14,201    85.6%
+t20    columbine_hb  final (GDS)    -35.2   n/a       +12.3    1,220      0      14,159    85.5%
 =====  ============  =============  ======  ========  =======  =========  =====  ========  =====
 
 The top's utilisation is that of the band's rows by its own cells, where it
@@ -704,3 +709,92 @@ routing on the extracted layout (30 ps), where it routes the changed leaves
 again. Run on t19's routed database, it moved ``stage_data[600]`` from +36.5
 to +9.3 ps and ``stage_data[520]`` from +32.9 to +11.2 ps, and the router
 left no violation.
+
+The partition with its memories on the port edge (p9 to p10)
+------------------------------------------------------------
+
+The partition's macro script now stands the nine memories in one row on the
+port edge and sizes the strip of rows above them from the port registers
+and ports that it finds (Columbine-HB design specification, section
+Partition outline). Three floorplans were laid out from the synthesized
+netlist of p8:
+
+- p9 fenced every port register in the strip. The layout tool put every
+  buffer that repair added on a fenced register's net into the fence's
+  group (594 members became 824), so the buffer trees to the multipliers
+  bent back into the strip: -42.5 ps at placement, -39.4 ps after the tree.
+  It was stopped there.
+- p9b left the port registers free. The input registers and 120 of their
+  port buffers went down to the multipliers, 9 to 89 um above the core's
+  bottom, and the clock gate that they share was clocked 198 ps ahead of the
+  mean arrival (183 ps in p8). Its enable comes straight from ``frc_valid``,
+  and sign-off's slack (`--only slack`) failed func at SS by 8.4 ps there.
+- p9c fixes the 397 input registers in the strip, in 57 slots above the axis
+  column that each feeds, and leaves the output registers free. It routed at
+  65.9% with a global route overflow of one track on M6 and no router
+  violation. Sign-off's slack passed all 54 items.
+
+Run p10 is p9c's routed database through the new supply-pin stages and the
+final stage (``make abstract-partition``, under a minute). The current map of
+the routed layout gives 86.5 mW at the workload's activity, of which the
+row of regions on the port edge draws 68.53 mA, the middle row 34.22 mA and
+the far row 20.89 mA, and each net gets 48 pins over its 990 strap pieces in
+proportion to that current.
+
+A whole sign-off run on p10 (`signoff run signoff/hb_partition.toml
+--record`, 48 minutes at three threads) gave SIGNOFF PASS:
+
+::
+
+  PASS  slack        54 of 54 items passed, 996 s
+          setup/func/SS: 0.00468 ns, frc_scale[20] to u_input_data.q[84]$_DFF_P_/D
+          hold/func/FF: 0.012135 ns, g_lane[0].u_lane.u_check.u_stage_8.q[31]$_DFF_P_/QN to g_lane[0].u_lane.u_check.u_st...
+  PASS  power        total: 90.48 mW on the run test=workload, mode func, corner TT
+  PASS  ir           2 of 2 items passed, 1930 s
+          drop/VDD: 0.28529 % (at most 0.5), 2 mV at _67247_ (121.77, 83.97)
+          drop/VSS: 0.31957 % (at most 0.5), 2.24 mV at clkbuf_0__06826_ (66.852, 70.2)
+  PASS  drc          3 of 3 items passed, 2176 s
+  PASS  mutants      2 of 2 items passed, 2455 s
+  figures: synth_cells=39597 die_area_um2=15173 cell_area_um2=6779.6 power_mw=90.482 setup_slack_ns=0.00468 hold_slack_ns=0.012135
+  SIGNOFF PASS hb_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The setup margin is thin: the worst path runs from the ``frc_scale`` port
+through four hold buffers and one AND gate that synthesis shares between the
+three axis columns' copies of the scale. The macros, lvs and routing checks
+passed with the new supply pins, and the drop is within the partition's
+0.5%. The flow's whole DRC deck was not run on p10's GDS; sign-off's drc
+sampled 36 of its 170 windows.
+
+The top on the new partition (t20)
+----------------------------------
+
+Run t20 rebuilt the top from synthesis with the per-slice read selects, the
+partition of p10 (memories on the port edge, supply pins by its map), the
+supply stacks' 80 nm cut pitch, the port register clock move after the tree
+and after routing, and 12 ps of hold margin in the last repair. It took 13
+minutes at eight threads from synthesis to GDS. Global routing left 1,220
+tracks over the reserved capacity (the tightest area at the band's north-west
+corner), and detailed routing left no violation. The clock move found no
+port register outside its window after the tree or after routing. The
+synthesized top has 160 more flops, the select copies.
+
+The flow's gate, counting the port budgets as sign-off does, read setup
+-35.2 ps at SS and hold +12.3 ps at FF. The worst setup path is no longer the
+export read pointer but a half-period path from the lockup latch
+``scan_lockup_u_part1_in_1``, clocked by top A's clock, into
+``u_part1/scan_in[1]``. Timed in func at SS as sign-off times it, on the
+flow's extraction, the latch's clock arrives at the end of a branch of five
+leaf buffers (581 ps after the falling edge), and p10's view needs about 40 ps
+more setup at that scan input than p8's did, since its chain head is an input
+register in the strip: -30.6 ps at ``u_part1/scan_in[1]``, -14.0 to -1.9 ps
+at ``u_part1/scan_in[0, 2, 3]`` and ``u_part3/scan_in[0, 1]``. Flat timing of
+t20 with p10 (``make check-flat-timing``) misses the same path by 30.9 ps at
+91 ends in func at SS and meets every other mode and corner.
+
+The deck's M5 and V6 rules, run alone on t20's GDS as on t19's, find no
+M5.W.3 edge (88 on t19) and no V6 spacing marker. The stagger measurement
+meets every target (worst slot 33.6 ps at SS, for part1) and locks at 12/0,
+32/3 and 54/5, which the taps file now holds. The shift-workload script,
+with each partition fed by its own shift map, reads 0.73 mV on the partition
+and 3.00 mV (VDD) and 3.24 mV (VSS) at the top at 1.0 times, 0.54% and 0.58%
+at 1.25 times against 3%.
