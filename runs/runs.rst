@@ -798,3 +798,38 @@ meets every target (worst slot 33.6 ps at SS, for part1) and locks at 12/0,
 with each partition fed by its own shift map, reads 0.73 mV on the partition
 and 3.00 mV (VDD) and 3.24 mV (VSS) at the top at 1.0 times, 0.54% and 0.58%
 at 1.25 times against 3%.
+
+Sign-off of t20
+---------------
+
+A whole sign-off run on t20 with p10 (`signoff run signoff/columbine_hb.toml
+--record`, eight threads) was stopped after 44 minutes by the machine's
+memory limit: the sign-off process itself had grown to 44 GB. The run of t19
+had completed on the same machine. Seventeen checks had reported:
+
+::
+
+  PASS  lock, size, design, placement, structure, bench (16 of 16), coverage (9 of 9), grid,
+        crossings, equiv (6 of 6), macros (11 of 11), parasitics, electrical, corners, rtl, gatesim (24 of 24)
+  OPEN  slack        53 of 54 items passed, 1934 s
+          fail setup/func/SS: -0.031122 ns (at least 0), scan_lockup_u_part1_in_1/Q to u_part1/scan_in[1]; 13 of 42930 endpoints miss, by 0.08894 ns in all
+
+Every other setup and hold item passed in all three modes at SS, TT and FF,
+the capture hold miss of t19 among them. The export read pointer's paths no
+longer appear. The macros check passed with the partition's 48-pin supply
+abstract against its GDS.
+
+A second run of the remaining checks (`--only
+ir,clocks,lvs,routing,power,levels,sdc,constrained,exceptions`, twelve
+threads) passed power and was stopped at 47 GB during its ir check:
+
+::
+
+  PASS  power        3 of 3 items passed, 1445 s
+          note: each hb_partition counts with the 90.48 mW of its own run
+
+A third run of power and ir alone (`--only power,ir`, eight threads) was
+started. Not judged on t20: ir, clocks, lvs, routing, sdc, constrained,
+exceptions, levels, drc, mutants and record. The top's mutant figures come
+from sign-off's function checks on the same RTL (29 of 30, 20 of 20 in
+control, the survivor the stagger's tap bit as on t19).

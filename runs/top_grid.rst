@@ -330,3 +330,32 @@ made, which would show how much current the partitions' M5 straps move between
 rows. The map model leaves that sharing out. For each net the partition's M5
 straps have about a sixth of the vertical conductance of the top's M7 and M9,
 so the sharing is small and the map model's figures are somewhat high.
+
+Memory move and supply pins
+---------------------------
+
+Before the partition's floorplan was changed, sign-off's power and ir
+checks were run on t19 with the memories counted once (90.6 mW a partition)
+and p8's current files turned over about the partition's horizontal centre
+line, as if its memories stood on the port edge, with the abstract cut into
+one pin a strap piece in proportion to that current (Runs, section The
+memory move checked by sign-off). The top then read 1.41% on VDD and 1.23%
+on VSS, within its 1.9%, so the side M7 straps were not added.
+
+The partition now stands its memories on the port edge (run p10) and makes
+its own supply pins after routing. Its current map, a static power analysis
+of the routed layout at the workload's activity in 4 x 3 regions, puts 68.5
+of its 123.6 mA in the row of regions on the port edge, 34.2 mA in the middle
+row and 20.9 mA in the far row. Each net's 990 strap pieces are grouped into
+48 pins in proportion to those currents, and sign-off feeds the partition's
+current at the pieces' centres, split evenly over the pins.
+
+Sign-off's ir on the top of t20 with this abstract has not been read: the
+whole run and a second run of the rest stopped at the machine's memory
+limit, the second during ir, and a run of power and ir alone was started
+last. The region-by-region comparison of the current that the top injects
+into each partition with the partition's map (``flow/checks/injected_current.py``)
+needs that run's current files and has not been made on t20. On t19's files
+with the old one-pin abstract the same script found the current of u_part0
+entering 19.3 points away from the map in its worst region (30.6 for u_part1),
+all of it through the middle column.

@@ -11,49 +11,63 @@ ASAP7 for 1.35 GHz (740 ps) at the slow corner, as four hardened partitions
 the clock hub with its delay-locked shift stagger).
 
 
-**Status: not signed off, and release 1.0 is not made.** The partition
-gives SIGNOFF PASS in all three modes at SS and FF (run p8). The top is
-routed on the 1.25:1 die with no router violation (run t19), and a whole
-sign-off run on it gives SIGNOFF FAIL with 25 checks passed, among them
-levels, power, sdc, lvs, routing, gatesim and equiv. It fails drc and
-clocks, and record on a pending row that was stale and is now gone, and
-slack and ir stay open (see below).
+![Columbine-HB top, routed: the band with the four partitions above and below it](doc/images/columbine_hb.png)
 
-Figures come from runs p8 and t19 and their sign-off runs. Run p8 was made
-from the files of commit afbb890, run t19 from those of commit 5f3b5ec up
-to global routing and of commit c03e0b8 from detailed routing on; the two
-differ in the top's constraints only in how sign-off's modes count the port
-budgets, which the flow does not read. Sign-off read the constraints of
-commit c03e0b8. A clean rebuild of the landed files, as CI runs it, does
-not give t19 exactly (its flow gate read -26.4 ps of setup and -6.6 ps of
-hold, against t19's -30.2 and -7.6). The top's bench, coverage and mutant
-figures come from the sign-off run of t19. The runs are described in the
-document Runs, and the top's grid and its drop in Top power grid, both in
-the runs folder, with the sign-off figures of each level.
+**Status: not signed off, and release 1.0 is not made.** The partition
+gives SIGNOFF PASS in all three modes at SS and FF on its new floorplan, with
+its memories on the port edge and its supply pins made by its own flow (run
+p10). The top is routed on the 1.25:1 die with no router violation (run
+t20). Its whole sign-off run was stopped by the machine's memory limit (48
+GiB) after 17 checks, which passed but for one miss in slack: setup in func at
+SS, -31.1 ps at 13 half-period paths from the scan lockup latches into two
+partitions' scan inputs. A second run of the rest (`--only`) passed power and
+was stopped by the same limit during ir, and ir, clocks, lvs, routing, sdc,
+constrained, exceptions, levels, drc, mutants and record were not judged on
+t20 (see below).
+
+Figures come from runs p10 and t20 and their sign-off runs. Run p10 was
+made from the files of commit 1e86b7d, run t20 from those of commit
+629c985, and sign-off of both read the files of commit ccf19e2, which adds
+only the stagger taps generated from t20 and the pending rows. A clean
+checkout of ccf19e2, built as CI builds it with an empty HOME, gave the same
+flow gates as p10 and t20 (partition setup +1.4 ps and hold +12.7 ps, top
+setup -35.2 ps and hold +12.3 ps) and passed in 59 minutes, with other runs
+beside it. The top's bench, coverage and mutant figures come from sign-off's
+function checks on the RTL of commit f5cbc51, which t20 was built from. The
+runs are described in the document Runs, and the top's grid and its drop
+in Top power grid, both in the runs folder.
+
+Memory power is counted once since this release of the figures: sign-off
+adds nothing to a partition's memories, whose Liberty power already exceeds
+the specification's estimate, and 2.4 mW to each 64x256. Figures of runs up
+to p8 and t19 carried 31.5 mW more a partition (122.1 mW against 90.5 mW).
 
 RTL freeze is declared at commit c52f707. A later RTL change needs a reason from a
-report, a review finding or a failing test, given in its commit message.
+report, a review finding or a failing test, given in its commit message. The
+output buffer's read selects were changed after the freeze (commit f5cbc51,
+for the export read pointer's -22.3 ps on run t19).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 740.7 ps at SS, every mode | partition +11.6 ps (sign-off, all modes, SS and FF); top -22.3 ps in func at SS at 26 register paths from the export read pointer, every port path met, shift and capture met | p8, t19 |
-| Hold | every mode, SS and FF | partition +12.7 ps; top -2.6 ps in capture at FF at one register path, met elsewhere | p8, t19 |
+| Clock, setup | 740.7 ps at SS, every mode | partition +4.7 ps (sign-off, all modes, SS and FF); top -31.1 ps in func at SS at 13 paths from the scan lockup latches into the scan inputs of u_part1 and u_part3, every other path met in every mode at SS and FF | p10, t20 |
+| Hold | every mode, SS and FF | partition +12.1 ps; top met in every mode at SS and FF | p10, t20 |
 | Latency | at most 16 cycles | 13 cycles on both streams | bench `workload` |
 | Pass | at most 144 cycles | 140 cycles | bench `workload` |
-| Partition utilisation | 66% | 66.0% | p8 |
-| Outline | about 1.25:1, channels at most 10 um | 337.554 x 270.0 um, 1.250:1, channels 4.008 um; die 91,140 um2 (goal 92,500), partition 15,173 um2 (goal 15,400) | t19, p8 |
-| SLVT | at most 28% of cells | 0% at both levels | check-slvt on t19, p8 |
-| Hold buffers | under 7% of cell area, all levels together | 5.58% over all levels (top 8.89% of its own area, partition 3.87%) | check-hold on t19, p8 |
-| Scan chains | within 5%, no group over 25% | partition 6 x 1,041; top 32 chains within 0.43%, groups 13.8% (each partition), 22.3% (top A), 22.7% (top B), 24 lockup latches | check-chains on t19 |
-| Stagger slots | k T/6 within 83.3 ps, high time 45 to 55% | every slot within 20.3 ps at SS, 8.5 ps at TT, 8.9 ps at FF; high time 50.0 to 50.9%; taps 12/1, 32/3, 54/5 | stagger script on t19 |
-| Static IR, partition | 0.5% | 0.38% (VSS), 0.27% (VDD) | p8 |
-| Static IR, top | 1.9% | 4.06% (VDD), 3.29% (VSS) with each partition at its own run's power | t19 |
-| Shift-workload IR | 3% at 1.25 x, both levels | 0.63% (VSS), 0.47% (VDD) | shift IR script on t16, p7 |
-| Cells | about 70,000 a partition, 30,000 top | partition 39,597 synthesized, 48,709 routed; top 61,674 synthesized, 96,302 routed | p8, t19 |
-| Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 20/20; partition 30/30 and 19/20 | sign-off of t19, p8 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off of t19, p8 |
+| Partition utilisation | 66% | 65.9% | p10 |
+| Outline | about 1.25:1, channels at most 10 um | 337.554 x 270.0 um, 1.250:1, channels 4.008 um; die 91,140 um2 (goal 92,500), partition 15,173 um2 (goal 15,400) | t20, p10 |
+| SLVT | at most 28% of cells | 0% at both levels | check-slvt on t20, p10 |
+| Hold buffers | under 7% of cell area, all levels together | 5.32% over all levels (top 8.68% of its own area) | check-hold on t20, p10 |
+| Scan chains | within 5%, no group over 25% | partition 6 x 1,041; top 32 chains within 0.78%, groups 13.7% (each partition), 22.2% (top A), 22.9% (top B), 24 lockup latches | check-chains on t20 |
+| Stagger slots | k T/6 within 83.3 ps, high time 45 to 55% | every slot within 33.6 ps at SS; taps 12/0, 32/3, 54/5, met at SS, TT and FF | stagger script on t20 |
+| Static IR, partition | 0.5% | 0.32% (VSS), 0.29% (VDD) | p10 |
+| Static IR, top | 1.9% | not judged on t20 (see below); 1.41% (VDD) and 1.23% (VSS) on t19's layout with p8's current turned to the port edge | t19 with turned map |
+| Shift-workload IR | 3% at 1.25 x, both levels | top 0.58% (VSS), 0.54% (VDD); partition 0.73 mV at 1.0 x | shift IR script on t20, p10 |
+| Power | about 91 mW a partition | 90.5 mW a partition (workload, TT) | p10 |
+| Cells | about 70,000 a partition, 30,000 top | partition 39,597 synthesized, 48,674 routed; top 60,923 synthesized, 94,731 routed | p10, t20 |
+| Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 20/20; partition 30/30 and 19/20 | sign-off function checks on the top RTL of f5cbc51, sign-off of p10 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off of t20, p10 |
 
 `LANES` is 2, the top of its range, because the partition synthesizes to
 about 40,000 cells against the estimated 70,000. No logic was added to reach
@@ -61,11 +75,10 @@ the estimate. Figures that rest on the SRAM models are estimates, because
 the macros have typical views only.
 
 The top's port budgets count from the mean clock arrival at its registers.
-Sign-off's constraints add that mean as a number in each corner's session;
-counted from the register nearest the mean, as up to run t16, every port
-path carried about 90 ps (setup) to 110 ps (hold) of that register's
-derated latency, which the interface's budgets do not contain
-(Runs, section Clock arrivals on t16).
+Sign-off's constraints and the flow's gate add that mean as a number in each
+corner's session. The flow's own stages, which time two corners at once,
+count from the register nearest the mean (Runs, section Clock arrivals on
+t16).
 
 ## What is closed and what is open
 
@@ -74,43 +87,42 @@ Closed:
 - RTL of both levels, with the reference model and a self-checking
   testbench of twelve runs. Sign-off's lock, design, bench, coverage and
   mutant checks pass at both levels.
-- The partition, from RTL to GDS on its 166.752 x 90.99 um outline, with
-  SIGNOFF PASS in all three modes at SS and FF (run p8, recorded with
-  sign-off's figures in the runs folder).
-- The levels check at the top, with each partition's power taken from its
-  own sign-off run.
-- The top's port paths in every mode at SS and FF, the stagger (review
-  finding R12 closed with the farther tap), the shift-mode cut, the
-  1.25:1 outline, hold-buffer share, chains and groups, SLVT and
+- The partition, from RTL to GDS on its 166.752 x 90.99 um outline with its
+  memories on the port edge, with SIGNOFF PASS in all three modes at SS and
+  FF (run p10, recorded with sign-off's figures in the runs folder).
+- The partition's supply pins, 48 a net, made by its own flow from its own
+  current map, so that the layout, GDS, LEF, netlist and views agree.
+- At the top on t20: every port path and every register path but the
+  lockup latches' in every mode at SS and FF, hold everywhere, the port
+  registers' clocks within the window on the flow's extraction (no port
+  register outside 30 ps of the mean after routing), and the macros,
+  equiv, gatesim and power checks.
+- The shift taps generated from the layout, the flow's gate counting the
+  port budgets as sign-off does, the M5.W.3 pads (0 edges on t20's GDS by the
+  deck's rule), the stagger, chains, SLVT, hold-buffer share and
   shift-workload IR.
-- The grid's V6 spacing and the M4 pads of the memories' supply vias at
-  both levels.
 
 Open, each listed in sign-off's pending list with its figure and cause:
 
-- Top setup in func at SS: -22.3 ps at 26 register paths from
-  `u_output.ex_read_ptr[0]` to the export stream's stage registers (flat
-  timing -27.0 ps); the post-route repair and one more repair on the
-  routed database did not mend them.
-- Top hold in capture at FF: -2.6 ps at one register path.
-- Top IR: 4.06% on VDD and 3.29% on VSS against the top's share of 1.9%.
-  Sign-off feeds each partition's current at the centres of its supply
-  straps; with the partition's own current map the grid reads 2.80% and
-  4.32%, because the partitions' memories sit in the die's corners, 77 um
-  from the nearest VSS bump. Three grid levers were solved and none
-  reaches 1.9%, and the top's figure plus the partition's 0.38% is not
-  within 2.4% either (Top power grid, section Sign-off's map against the
-  study).
-- Top DRC: 48 M5.W.3 markers in sign-off's sampled windows, the M5 pads
-  of the band's M2 to M7 supply stacks, which the cut pitch that cured the
-  V6 spacing left 336 nm long, an even multiple of the M5 width.
-- Top clocks: one pair-pipeline stage register on a port path lies 38.8 ps
-  after the mean at SS (43.2 ps at TT) against the 37.0 ps window.
-- Flat timing misses the same register paths as sign-off (-27.0 ps);
-  every path across the partitions' edges meets.
-- The shift constraints hold the stagger taps of run t16 (typical 32/5,
-  fast 56/0), while t19 locks at 32/3 and 54/5; sign-off timed shift at TT
-  and FF with t16's taps.
+- Top setup in func at SS: -31.1 ps at 13 paths from the lockup latches
+  into the scan inputs of u_part1 and u_part3 (flat timing -30.9 ps). Each
+  latch is clocked by top A's or top B's clock at the end of a deep branch
+  (581 ps after the falling edge for ``scan_lockup_u_part1_in_1``), and the
+  new partition's scan inputs need about 40 ps more setup than before,
+  since their chain heads are input registers in the port strip. One run
+  (t20) has seen it; a move of the latches onto early leaves, as the port
+  registers' clock move does, has not been run.
+- Top checks not judged on t20: ir, clocks, lvs, routing, sdc,
+  constrained, exceptions, levels, drc, mutants and record. The sign-off
+  process grew to 44 GB and then 47 GB of memory in two runs and was
+  stopped by the machine's limit, where the run of t19 had completed; a
+  run of power and ir alone was started. The top's share of IR is
+  therefore not yet shown on the new partition; on t19's grid with p8's
+  current turned to the port edge sign-off read 1.41% and 1.23%. The deck's
+  M5 and V6 rules, run alone on t20's GDS, find no M5.W.3 or V6 spacing
+  marker, and the port registers' clocks lie within 30 ps of the mean on the
+  flow's extraction. The flow's whole DRC deck was started on p10's GDS and
+  stopped after 50 minutes at its front-end rules, to free memory.
 - Release 1.0: `make signoff` from a clean checkout and sign-off's
   `--release` were not run, because the top is not signed off.
 
@@ -124,7 +136,7 @@ gate of each level, the early sign-off of each level's constraints, the
 floorplan and scan target checks, the SLVT, hold-buffer and chain checks,
 the shift simulation through the partition's chains and the equivalence of
 each level's last netlist with its RTL. `.ci/run` installs the Debian
-packages it needs and calls it. A run takes 35 to 50 minutes on this
+packages it needs and calls it. A run takes 35 to 60 minutes on this
 machine.
 
 `make signoff` rebuilds every level and runs the whole sign-off and the
