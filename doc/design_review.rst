@@ -247,7 +247,7 @@ what has been run, on the commit that the README names.
      - M8 and M9 sized from the measured power, roughly a quarter of each
        layer for each rail, with the sizing recorded in the runs.
      - Sign-off's ir at the top and the shift-workload IR check.
-     - open: the mesh is 2.0 um at 6.0 um on M8 and M9, the widest the rules allow; sign-off's ir on run t19 reads 4.06% on VDD and 3.29% on VSS with each partition's own run's power, fed at the centres of its supply straps. With the partition's own current map per strap piece the grid reads 2.80% and 4.32% (t16), since the partitions' memories sit in the die's corners; three grid levers were solved and none reaches 1.9%
+     - passes on run t20: sign-off's ir reads 1.15% on VDD and 1.25% on VSS with each partition at 90.48 mW and the partitions' memories on their port edge, within the top's 1.9% (1.44% and 1.57% with the partition's share, within 2.4%)
    * - R16
      - The output budgets (300 ps ``pp_*``, 370 ps ``ex_*``) leave no room
        for the block's clock insertion if they count from the ``clk`` pin:
@@ -270,7 +270,7 @@ what has been run, on the commit that the README names.
        figure is taken from the real bump map.
      - Sign-off's ir at the top for both rails, and the shift-workload IR
        check.
-     - open: VSS has 17 bumps and no corner, 77 um from the partitions' memories in the die's corners; sign-off's ir on run t19 fails both rails (4.06% VDD, 3.29% VSS), and moving or recolouring the bump array was solved no better
+     - passes on run t20: with the real 7 x 5 bump map, VSS with 17 bumps drops 1.25% and VDD 1.15%, within 1.9%
    * - R18
      - A mirrored partition's M5 pins land a few nanometres off the top's M5
        tracks unless its x position keeps the track grid.
@@ -326,7 +326,7 @@ what has been run, on the commit that the README names.
      - Before the floorplan work, sign-off's power and ir checks are run on
        the existing top with the turned map and the memories counted once.
      - Sign-off's ir at both levels on the new layout.
-     - passes: sign-off's ir on t19 with p8's current map turned to the port edge and 90.6 mW a partition read 1.41% VDD and 1.23% VSS, so no grid change was made before the floorplan work
+     - passes: sign-off's ir on t19 with p8's current map turned to the port edge and 90.6 mW a partition read 1.41% VDD and 1.23% VSS, and on the laid-out move (t20) 1.15% and 1.25%
    * - R24
      - The plan's power and IR figures still carry the memories' power
        twice: 31.5 mW of estimates were added on top of the memories'

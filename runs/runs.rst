@@ -828,8 +828,18 @@ threads) passed power and was stopped at 47 GB during its ir check:
   PASS  power        3 of 3 items passed, 1445 s
           note: each hb_partition counts with the 90.48 mW of its own run
 
-A third run of power and ir alone (`--only power,ir`, eight threads) was
-started. Not judged on t20: ir, clocks, lvs, routing, sdc, constrained,
-exceptions, levels, drc, mutants and record. The top's mutant figures come
+A third run of power and ir alone (`--only power,ir`, 26 minutes at eight
+threads) passed both:
+
+::
+
+  PASS  power        3 of 3 items passed, 1127 s
+  PASS  ir           2 of 2 items passed, 1574 s
+          drop/VDD: 1.1474 % (at most 1.9), 8.03 mV at clkbuf_0__017891_ (239.598, 94.77)
+          drop/VSS: 1.2529 % (at most 1.9), 8.77 mV at clkbuf_6_13__f__017899_ (133.758, 151.74)
+  figures: power_mw=457.8
+
+Not judged on t20: clocks, lvs, routing, sdc, constrained, exceptions,
+levels, drc, mutants and record. The top's mutant figures come
 from sign-off's function checks on the same RTL (29 of 30, 20 of 20 in
 control, the survivor the stagger's tap bit as on t19).

@@ -350,12 +350,27 @@ row and 20.9 mA in the far row. Each net's 990 strap pieces are grouped into
 48 pins in proportion to those currents, and sign-off feeds the partition's
 current at the pieces' centres, split evenly over the pins.
 
-Sign-off's ir on the top of t20 with this abstract has not been read: the
-whole run and a second run of the rest stopped at the machine's memory
-limit, the second during ir, and a run of power and ir alone was started
-last. The region-by-region comparison of the current that the top injects
-into each partition with the partition's map (``flow/checks/injected_current.py``)
-needs that run's current files and has not been made on t20. On t19's files
-with the old one-pin abstract the same script found the current of u_part0
-entering 19.3 points away from the map in its worst region (30.6 for u_part1),
-all of it through the middle column.
+Sign-off's ir on t20 with this abstract (`--only power,ir`, the whole run
+having stopped at the machine's memory limit) passed: 1.15% on VDD (8.03 mV
+at a clock buffer in the band at (239.6, 94.8) um) and 1.25% on VSS (8.77 mV at
+(133.8, 151.7) um), each partition drawing 90.48 mW. With the partition's own
+0.29% and 0.32% the two levels come to 1.44% and 1.57%, within 2.4%.
+
+The current that the top's analysis passes through the M6 to M7 vias over a
+partition, summed by region of the partition's map
+(``flow/checks/injected_current.py`` on t20's current files), against the
+map's share:
+
+=========  ===========================  ===========================
+Instance   VDD, largest difference      VSS, largest difference
+=========  ===========================  ===========================
+u_part0    8.4 points (region 4)        7.2 points
+u_part1    9.9 points                   not read
+=========  ===========================  ===========================
+
+The vias over u_part0 carry 192.7 mA of VDD against the map's 123.6 mA,
+since the top's own current also passes through the partition's straps, so
+the vias' shares are the current that enters and leaves there, not the pins'
+alone. With the old one-pin abstract on t19 the same script found 19.3 and
+30.6 points, all of the partition's current entering through the middle
+column.

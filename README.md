@@ -21,9 +21,10 @@ t20). Its whole sign-off run was stopped by the machine's memory limit (48
 GiB) after 17 checks, which passed but for one miss in slack: setup in func at
 SS, -31.1 ps at 13 half-period paths from the scan lockup latches into two
 partitions' scan inputs. A second run of the rest (`--only`) passed power and
-was stopped by the same limit during ir, and ir, clocks, lvs, routing, sdc,
-constrained, exceptions, levels, drc, mutants and record were not judged on
-t20 (see below).
+was stopped by the same limit during ir. A third run of power and ir alone
+passed both: the top drops 1.15% on VDD and 1.25% on VSS, within its 1.9%.
+Clocks, lvs, routing, sdc, constrained, exceptions, levels, drc, mutants and
+record were not judged on t20 (see below).
 
 Figures come from runs p10 and t20 and their sign-off runs. Run p10 was
 made from the files of commit 1e86b7d, run t20 from those of commit
@@ -62,7 +63,7 @@ for the export read pointer's -22.3 ps on run t19).
 | Scan chains | within 5%, no group over 25% | partition 6 x 1,041; top 32 chains within 0.78%, groups 13.7% (each partition), 22.2% (top A), 22.9% (top B), 24 lockup latches | check-chains on t20 |
 | Stagger slots | k T/6 within 83.3 ps, high time 45 to 55% | every slot within 33.6 ps at SS; taps 12/0, 32/3, 54/5, met at SS, TT and FF | stagger script on t20 |
 | Static IR, partition | 0.5% | 0.32% (VSS), 0.29% (VDD) | p10 |
-| Static IR, top | 1.9% | not judged on t20 (see below); 1.41% (VDD) and 1.23% (VSS) on t19's layout with p8's current turned to the port edge | t19 with turned map |
+| Static IR, top | 1.9% | 1.25% (VSS), 1.15% (VDD), with each partition at 90.48 mW; with the partition's 0.32% and 0.29%, 1.57% and 1.44% against 2.4% | t20 (`--only power,ir`) |
 | Shift-workload IR | 3% at 1.25 x, both levels | top 0.58% (VSS), 0.54% (VDD); partition 0.73 mV at 1.0 x | shift IR script on t20, p10 |
 | Power | about 91 mW a partition | 90.5 mW a partition (workload, TT) | p10 |
 | Cells | about 70,000 a partition, 30,000 top | partition 39,597 synthesized, 48,674 routed; top 60,923 synthesized, 94,731 routed | p10, t20 |
@@ -95,8 +96,8 @@ Closed:
 - At the top on t20: every port path and every register path but the
   lockup latches' in every mode at SS and FF, hold everywhere, the port
   registers' clocks within the window on the flow's extraction (no port
-  register outside 30 ps of the mean after routing), and the macros,
-  equiv, gatesim and power checks.
+  register outside 30 ps of the mean after routing), the top's IR (1.15%
+  VDD, 1.25% VSS), and the macros, equiv, gatesim and power checks.
 - The shift taps generated from the layout, the flow's gate counting the
   port budgets as sign-off does, the M5.W.3 pads (0 edges on t20's GDS by the
   deck's rule), the stagger, chains, SLVT, hold-buffer share and
@@ -112,13 +113,11 @@ Open, each listed in sign-off's pending list with its figure and cause:
   since their chain heads are input registers in the port strip. One run
   (t20) has seen it; a move of the latches onto early leaves, as the port
   registers' clock move does, has not been run.
-- Top checks not judged on t20: ir, clocks, lvs, routing, sdc,
-  constrained, exceptions, levels, drc, mutants and record. The sign-off
-  process grew to 44 GB and then 47 GB of memory in two runs and was
-  stopped by the machine's limit, where the run of t19 had completed; a
-  run of power and ir alone was started. The top's share of IR is
-  therefore not yet shown on the new partition; on t19's grid with p8's
-  current turned to the port edge sign-off read 1.41% and 1.23%. The deck's
+- Top checks not judged on t20: clocks, lvs, routing, sdc, constrained,
+  exceptions, levels, drc, mutants and record. The sign-off process grew
+  to 44 GB and then 47 GB of memory in two runs and was stopped by the
+  machine's limit, where the run of t19 had completed; power and ir then
+  passed in a run of their own. The deck's
   M5 and V6 rules, run alone on t20's GDS, find no M5.W.3 or V6 spacing
   marker, and the port registers' clocks lie within 30 ps of the mean on the
   flow's extraction. The flow's whole DRC deck was started on p10's GDS and
