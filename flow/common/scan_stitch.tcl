@@ -175,19 +175,68 @@ proc scan_connect_chain {chain in out} {
   scan_drive_port $out $net
 }
 
-# Stitch all scan flops into COUNT chains from IN_BUS[k] to OUT_BUS[k]
-proc scan_stitch {count in_bus out_bus {exclude {}} {first_stages {}} {band 10.0}} {
+# The centre of the pin of port NAME, in database units
+proc scan_port_centre {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+    error "scan: port $name has no pin"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Turn a loop CHAIN so that it starts at the flop nearest the pin of port IN
+# among those that the floorplan did not fix. The loop's two ends lie side by
+# side, so the turn adds one short step where they join.
+proc scan_start_near {chain in} {
+  lassign [scan_port_centre $in] px py
+  set best -1
+  set best_distance 0
+  set k 0
+  foreach flop $chain {
+    if {[$flop getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lassign [scan_centre $flop] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $k
+        set best_distance $distance
+      }
+    }
+    incr k
+  }
+  if {$best < 0} {
+    error "scan_start_near: every flop of the chain to $in is fixed"
+  }
+  return [concat [lrange $chain $best end] [lrange $chain 0 [expr {$best - 1}]]]
+}
+
+# Stitch all scan flops into COUNT chains from IN_BUS[k] to OUT_BUS[k]. With
+# NEAR_PINS, each chain starts at its flop nearest the pin of IN_BUS[k] that
+# the floorplan left free (scan_start_near).
+proc scan_stitch {count in_bus out_bus {exclude {}} {first_stages {}} {band 10.0} {near_pins 0}} {
   set flops [scan_collect_flops $exclude]
   if {[llength $flops] < $count} {
     error "scan_stitch: [llength $flops] scan flops for $count chains"
   }
   set chains [lmap group [scan_split_by_x $flops $count] { scan_order_loop $group $band }]
+  if {$near_pins} {
+    set k 0
+    set chains [lmap chain $chains {
+      set turned [scan_start_near $chain "$in_bus\[$k\]"]
+      incr k
+      set turned
+    }]
+  }
   set chains [scan_keep_stages_together $chains $first_stages]
 
   set lengths {}
   set k 0
   foreach chain $chains {
     scan_connect_chain $chain "$in_bus\[$k\]" "$out_bus\[$k\]"
+    lassign [scan_centre [lindex $chain 0]] hx hy
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts [format "scan_stitch: chain %d starts at %s (%.1f, %.1f um)" $k [[lindex $chain 0] getName] \
+      [expr {double($hx) / $dbu}] [expr {double($hy) / $dbu}]]
     lappend lengths [llength $chain]
     incr k
   }
