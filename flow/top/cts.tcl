@@ -18,6 +18,12 @@ estimate_parasitics -placement
 # nearby leaf of the same branch
 source $::env(TOP_FLOW_DIR)/port_clocks.tcl
 
+# Clock the lockup latches into the partitions early, beside their pins
+source $::env(TOP_FLOW_DIR)/lockup_clocks.tcl
+
+# Clock the distribution's scale registers late, for their long input paths
+source $::env(TOP_FLOW_DIR)/useful_skew.tcl
+
 # Repair setup and hold against them, then legalise
 repair_timing_helper
 detailed_placement

@@ -12,7 +12,13 @@ set routed [expr {[info exists ::port_clocks_routed] && $::port_clocks_routed}]
 set port_window [expr {$routed ? 30.0 : 20.0}]
 set late_window [expr {$routed ? 33.0 : 32.0}]
 set leaf_window 8.0
-set reach 25.0
+# Leaves are sought within the first reach, then within the second. On run
+# t23 a whole region of stream port registers came 50 to 68 ps late after
+# routing, with no leaf near the mean within 25 um.
+set reaches {25.0 60.0}
+# Registers moved onto one leaf at most; on run t24, 30 went onto one leaf
+set leaf_most 6
+set added {}
 set late_pattern {^u_output\.u_(pp|ex)_port\.(u_port/|u_spare/|port_valid_q|port_last|spare_valid|spare_last)}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -116,30 +122,35 @@ dict for {name inst} $port_registers {
   set root [branch_root $own]
   lassign [$inst getLocation] x y
   set best ""
-  dict for {leaf sinks} $leaves {
-    if {$leaf eq [$own getName]} continue
-    set times [lmap sink $sinks { lindex $sink 0 }]
-    set leaf_offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
-    if {abs($leaf_offset) > $leaf_window} continue
-    set near [tcl::mathfunc::min {*}[lmap sink $sinks {
-      lassign [lindex $sink 1] sx sy
-      expr {(abs($sx - $x) + abs($sy - $y)) / double($dbu)}
-    }]]
-    if {$near > $reach} continue
-    set candidate [$block findNet $leaf]
-    if {[branch_root $candidate] ne $root} continue
-    if {$best eq "" || $near < [lindex $best 1]} {
-      set best [list $candidate $near $leaf_offset]
+  foreach reach $reaches {
+    dict for {leaf sinks} $leaves {
+      if {$leaf eq [$own getName]} continue
+      if {[dict exists $added $leaf] && [dict get $added $leaf] >= $leaf_most} continue
+      set times [lmap sink $sinks { lindex $sink 0 }]
+      set leaf_offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+      if {abs($leaf_offset) > $leaf_window} continue
+      set near [tcl::mathfunc::min {*}[lmap sink $sinks {
+        lassign [lindex $sink 1] sx sy
+        expr {(abs($sx - $x) + abs($sy - $y)) / double($dbu)}
+      }]]
+      if {$near > $reach} continue
+      set candidate [$block findNet $leaf]
+      if {[branch_root $candidate] ne $root} continue
+      if {$best eq "" || $near < [lindex $best 1]} {
+        set best [list $candidate $near $leaf_offset]
+      }
     }
+    if {$best ne ""} break
   }
   if {$best eq ""} {
     puts [format "Clock tree: %s is %+.1f ps from the mean, and no leaf of its branch within %.0f um lies near the mean" \
-      $name $offset $reach]
+      $name $offset [lindex $reaches end]]
     continue
   }
   lassign $best net distance leaf_offset
   $iterm disconnect
   $iterm connect $net
+  dict incr added [$net getName]
   lappend changed $own $net
   incr moved
   puts [format "Clock tree: %s moved from %s (%+.1f ps) to %s (leaf mean %+.1f ps, %.1f um away)" \

@@ -38,7 +38,8 @@ TOP_FLOOR_HOOKS := $(TOP_CONFIG) flow/top/outline.tcl flow/top/floorplan.tcl flo
   flow/top/pins.tcl flow/common/scan_swap.tcl
 TOP_PLACE_HOOKS := $(TOP_CONFIG) flow/top/stitch.tcl flow/top/ready.tcl flow/top/repair.tcl flow/common/scan_stitch.tcl \
   $(TOP_PARTITION_NETLIST)
-TOP_CTS_HOOKS := $(TOP_CONFIG) flow/top/cts_pre.tcl flow/top/cts.tcl flow/top/port_clocks.tcl
+TOP_CTS_HOOKS := $(TOP_CONFIG) flow/top/cts_pre.tcl flow/top/cts.tcl flow/top/port_clocks.tcl \
+  flow/top/lockup_clocks.tcl flow/top/useful_skew.tcl
 TOP_GRT_HOOKS := $(TOP_CONFIG) tools/hooks/top_grt_pre.tcl
 TOP_ROUTE_HOOKS := $(TOP_CONFIG) tools/hooks/top_route_post.tcl flow/top/supply_vias.tcl flow/top/port_clocks.tcl
 
