@@ -1,5 +1,13 @@
 # Columbine-HB top after detailed routing
 
+# Move port registers that the routed tree clocks far from the mean arrival
+# onto a nearby leaf, and route the changed leaves. It runs on the detailed
+# route, which is clean, since the extraction that it reads refuses shorts,
+# and before the repair, so that hold is repaired on the moved clocks: on
+# run t24, moved after the repair, they left -4.2 ps of hold at FF.
+set ::port_clocks_routed 1
+source $::env(TOP_FLOW_DIR)/port_clocks.tcl
+
 # Repair setup and hold again on extracted wires. The band's long routes
 # differ most from the placement estimate that the clock tree step repaired on.
 # Hold is repaired with 12 ps to spare. On run t19 this session read up to
@@ -45,11 +53,6 @@ for {set round 1} {$round <= 3} {incr round} {
     -droute_end_iter 64 -verbose 1
 }
 
-# Move port registers that the routed tree clocks far from the mean arrival
-# onto a nearby leaf, and route the changed leaves. It runs once the routing
-# is clean, since the extraction that it reads refuses shorts.
-set ::port_clocks_routed 1
-source $::env(TOP_FLOW_DIR)/port_clocks.tcl
 
 # Check the routing after the repair, for the report that the gate reads
 drt::check_drc -output_file $::env(REPORTS_DIR)/5_route_drc.rpt
