@@ -117,6 +117,14 @@ doc-images: $(PARTITION_BUILD)/final/$(PARTITION).gds $(TOP_BUILD)/final/$(TOP).
 	IMAGE_WIDTH=640 $(call top_image,$(TOP_BUILD)/final/$(TOP).def,build/doc/$(TOP))
 	cp build/doc/$(TOP).png doc/images/$(TOP).png
 
+# Threads of the top's whole sign-off. Its lvs check traces the merged GDS
+# in sign-off's own process, which reached 35 GB on run t20 with that check
+# alone (and was stopped there by the machine's memory limit, with other runs
+# beside it), while each of its timing sessions takes about 2.5 GB (the sdc
+# check alone: eight sessions, 20.6 GB). Four threads keep the sessions that
+# run beside the lvs check within the machine's 47 GB.
+TOP_SIGNOFF_THREADS ?= 4
+
 # Whole sign-off of every level, rebuilt from the committed files, then the
 # project's own scripts. It runs outside CI and every part runs even when an
 # earlier one fails, so that each miss is seen.
@@ -124,7 +132,7 @@ signoff:
 	@status=0; \
 	$(MAKE) final-partition abstract-partition final-top || status=1; \
 	$(SIGNOFF) run signoff/hb_partition.toml --out build/signoff/hb_partition -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/columbine_hb.toml --out build/signoff/columbine_hb -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/columbine_hb.toml --out build/signoff/columbine_hb -j $(TOP_SIGNOFF_THREADS) || status=1; \
 	$(MAKE) -k check-levels test-scan-partition test-scan-top check-signoff-scripts test-equiv \
 	  CHECK_REQUIRE_TOP=1 || status=1; \
 	exit $$status
