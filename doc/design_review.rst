@@ -82,8 +82,8 @@ what has been run, on the commit that the README names.
        on the stitched netlists (share of scan flops per group, chain
        lengths within 5%), and shift-mode timing of every crossing at SS and
        FF.
-     - passes on the top's placed netlist: 32 chains within 0.6% of their
-       mean, groups from 14.8% to 20.7% of the scan flops
+     - passes on run t25 (routed): 32 chains within 0.78% of their mean,
+       groups from 13.7% to 22.9% of 45,537 scan flops, 24 lockup latches
    * - R4
      - HB4xp67 takes about 88 ps at SS and 45 ps at FF. Fixed chains cut for
        even slots at SS put the FF edges between 0 and 1.95 ns, and leave a
@@ -95,7 +95,7 @@ what has been run, on the commit that the README names.
        spacing then a listed miss.
      - Stagger simulation in ``tests/stagger`` with delay models for SS and
        FF, and the stagger measurement on the routed layout at SS and FF.
-     - passes on run t16: with the detector clocked 3 ps from the line's input, every slot lies within 26.2 ps (SS), 24.2 ps (TT) and 12.7 ps (FF) of k T/6, high times 50.2 to 50.8%
+     - open on run t25: at SS top B's slot lies 110.6 ps before 4T/6 (87.7 ps of it from its tree, whose insertion came out 87 ps shorter than the partitions'), against 83.3 ps; TT and FF meet, high times 49.8 to 50.7%. Runs t16 (worst 26.2 ps at SS) and t20 (33.6 ps) met
    * - R5
      - ``scan_en`` falls 1 ns after the last shift edge. The later groups
        switch from their staggered clock, still low, to the aligned
@@ -125,8 +125,11 @@ what has been run, on the commit that the README names.
        die-area goal is locked only from a placed full-size partition.
      - Floorplan and scan target check in ``flow/common`` on the first
        placed and on the routed partition and top.
-     - partition routed at 65.5% on an outline redone from its placement.
-       The top's band had to grow for routing (open, see the README)
+     - partition routed at 66.0% on run p12. The top's band is 88 um, not
+       the planned 54, on every top run since t9 (routing overflowed at 54
+       and 80 um); on run t25 the top's core is at 84.8% and routes with no
+       router violation. The die's 1.25:1 outline was kept by reshaping the
+       partitions (open, see the README)
    * - R7
      - The IR split rested on no power estimate. Macros at 138 mW, clock at
        about 70 mW and datapath at about 70 mW give about 280 mW. Scaled from
@@ -167,7 +170,7 @@ what has been run, on the commit that the README names.
        FF and 1.4T at SS). From there the only balance point is T.
      - Stagger simulation in ``tests/stagger``, locking from the start tap
        at SS and at FF.
-     - passes: the stagger simulation locks from the start tap at SS and FF and fails from the wrong end; on run t16 the start tap reads 1.086 T at SS and 0.518 T at FF at the detector
+     - passes: the stagger simulation locks from the start tap at SS and FF and fails from the wrong end; on run t25 the start tap reads 1.093 T at SS, 0.725 T at TT and 0.522 T at FF at the detector
    * - R10
      - Found by the testbench. The interface said that a word taken on the
        first three clock edges of a reset is dropped. The input stage sees
@@ -209,7 +212,8 @@ what has been run, on the commit that the README names.
      - Stagger simulation at SS and FF (final tap and its neighbours), and
        the stagger measurement on the routed top with the taps computed from
        the routed database.
-     - passes on run t16. The detector gives only the sign of the phase, so
+     - open on run t25 with R4: one fine step moves the line by 28.0 ps at
+       SS, on top of top B's 110.6 ps. Passed on run t16. The detector gives only the sign of the phase, so
        the loop can end on the farther of the two taps around one period.
        On the routed and extracted layout one fine step moves the line by
        30.4 ps at SS, 21.0 ps at TT and 14.3 ps at FF. The worst slot at the
@@ -238,7 +242,7 @@ what has been run, on the commit that the README names.
      - The top's flops are split between top A and top B by count, not
        strictly by the band's halves.
      - Scan chain check on the stitched netlists.
-     - passes on run t16: top A 22.3% and top B 22.7% of 45,377 scan flops, 32 chains within 0.43%
+     - passes on run t25: top A 22.2% and top B 22.9% of 45,537 scan flops, 32 chains within 0.78%
    * - R15
      - At the measured 122 mW per partition (about 8 W/mm2), each VDD bump
        feeds about 57 mA, and a mesh like the kit's reference on M8 and M9

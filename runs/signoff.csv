@@ -16,15 +16,15 @@ columbine_hb,timed_endpoints,130954
 columbine_hb,wire_length_um,1.20533e+06
 hb_partition,bench_latency_cycles,13
 hb_partition,bench_pass_cycles,140
-hb_partition,cell_area_um2,6779.57
+hb_partition,cell_area_um2,6801
 hb_partition,core_area_um2,14620.7
 hb_partition,die_area_um2,15172.8
 hb_partition,excepted_endpoints,0
 hb_partition,exceptions,5
-hb_partition,hold_slack_ns,0.012135
+hb_partition,hold_slack_ns,0.013133
 hb_partition,period_ns,0.7407
-hb_partition,power_mw,90.4824
-hb_partition,setup_slack_ns,0.00468
+hb_partition,power_mw,90.6486
+hb_partition,setup_slack_ns,0.007168
 hb_partition,synth_cells,39597
 hb_partition,timed_endpoints,46046
-hb_partition,wire_length_um,252952
+hb_partition,wire_length_um,252129
