@@ -112,8 +112,8 @@ what has been run, on the commit that the README names.
        assertion, the bad-input run in ``tests/scanrule`` that must trip the
        assertion, and the duty cycle from the stagger measurement.
      - passes: the ``testmode`` run, and the bad-input run in
-       ``tests/scanrule`` fails as it must. Pulse width in shift not yet
-       signed off at the top
+       ``tests/scanrule`` fails as it must. Sign-off's pulse width items
+       pass in every mode at SS, TT and FF on run t25
    * - R6
      - The outline left out the growth from synthesis to the placed design.
        A partition of 154 x 101 um holds (8,000 + 2,770) / 15,554 = 69% at
@@ -142,9 +142,10 @@ what has been run, on the commit that the README names.
        2.4% at 1.0 times.
      - Sign-off's IR check at both levels and the project's shift-workload
        IR script.
-     - partition: sign-off's ir failed at 1.36%, passes by the grid's own
-       solve at 0.37% after a denser grid. Shift workload: 1.09% over
-       both levels on the top's clock-tree database. Top ir not yet run
+     - passes: sign-off's ir reads 0.41% (VDD) and 0.39% (VSS) on the
+       partition (p12) and 1.42% and 1.22% on the top (t25), 1.83% and
+       1.61% together against 2.4%. Shift workload: 0.54% and 0.58% at the
+       top at 1.25 times on t20 (not run on t25)
    * - R8
      - At ``LANES = 1`` with both readies high, ``adv`` never falls and each
        partition receives two atoms per cycle for one lane. Running ``adv``
@@ -198,7 +199,7 @@ what has been run, on the commit that the README names.
        and a tree target that puts every port register at the mean arrival.
      - Routed top setup in func at SS on ``pp_ready``, and sign-off's
        clocks check at the top.
-     - passes on run t18: the hold multiplexer stays the last gate before each port register and spare, the stream port registers are clocked 18 ps after the mean (SS), and ``pp_ready`` meets setup in sign-off at SS and FF. The flow's own gate, which counts from the register nearest the mean, still reads -22.7 ps on ``pp_ready``
+     - passes on run t25: every register path meets setup in sign-off's slack check in every mode at SS and FF, the paths from ``pp_ready`` among them (+13.4 ps at SS by the flow's gate). The stream's output ports miss by 5.7 ps (open, see R16)
    * - R12
      - A coarse tap step adds an inverter pair (about 25 ps at SS) to each
        unit, so it moves slot 5 by about 125 ps, against the 83.3 ps
@@ -234,7 +235,7 @@ what has been run, on the commit that the README names.
        repair leaves shift-mode port hold alone.
      - Complete top sign-off (slack and clocks in shift) and the hold-share
        check.
-     - passes on run t16: sign-off's clocks check passes in all modes with the scan port registers under [[timing.offset]], and slack in shift meets at SS, TT and FF
+     - passes on run t25 for the port windows: sign-off's clocks check holds every port register within its window in all modes (func at SS 35.2 ps against 37.0), with the scan port registers under [[timing.offset]], and setup in shift meets at SS, TT and FF. The same check misses the clock slew at 73 stream port registers (71.1 ps at TT against 60), which the route step moved onto distant leaves (open)
    * - R14
      - Top B held 22.6% of about 46,000 scan flops. The ``pp`` skid adds
        about 2,050 flops, which would take it to about 25.9%, over a quarter.
@@ -251,7 +252,7 @@ what has been run, on the commit that the README names.
      - M8 and M9 sized from the measured power, roughly a quarter of each
        layer for each rail, with the sizing recorded in the runs.
      - Sign-off's ir at the top and the shift-workload IR check.
-     - passes on run t20: sign-off's ir reads 1.15% on VDD and 1.25% on VSS with each partition at 90.48 mW and the partitions' memories on their port edge, within the top's 1.9% (1.44% and 1.57% with the partition's share, within 2.4%)
+     - passes on run t25: sign-off's ir reads 1.42% on VDD and 1.22% on VSS with each partition at 90.65 mW, within the top's 1.9% (1.83% and 1.61% with the partition's share, within 2.4%)
    * - R16
      - The output budgets (300 ps ``pp_*``, 370 ps ``ex_*``) leave no room
        for the block's clock insertion if they count from the ``clk`` pin:
@@ -263,7 +264,7 @@ what has been run, on the commit that the README names.
        balances its tree to a hardened block, and the constraints count the
        budgets from there. The integration notes say so.
      - Sign-off's port budgets in func at SS and FF on the routed top.
-     - passes on run t18: with every budget counted from the mean arrival as a number in each corner's session, every port path meets setup and hold in all modes at SS and FF. Counted from the register nearest the mean, as on t16, the port paths lost about 90 ps (setup) and 110 ps (hold) at SS to that register's derated latency, while the port registers lay within 18 ps of the mean
+     - open on run t25: with every budget counted from the mean arrival as a number in each corner's session, every input port path meets, and 5 of 2,087 output ends miss setup by up to 5.7 ps at SS (``pp_data[1000]``), where a region of the stream port registers' tree came 50 to 68 ps late after routing and 53 of them were moved to leaves near the mean. Run t18 met every port path in all modes at SS and FF
    * - R17
      - On a 337.6 x 270 um die the 50 um checkerboard has 7 x 5 sites, so
        one rail gets 17 bumps and no corner. A sheet model puts that rail's
@@ -274,7 +275,7 @@ what has been run, on the commit that the README names.
        figure is taken from the real bump map.
      - Sign-off's ir at the top for both rails, and the shift-workload IR
        check.
-     - passes on run t20: with the real 7 x 5 bump map, VSS with 17 bumps drops 1.25% and VDD 1.15%, within 1.9%
+     - passes on run t25: with the real 7 x 5 bump map, VSS with 17 bumps drops 1.22% and VDD 1.42%, within 1.9%
    * - R18
      - A mirrored partition's M5 pins land a few nanometres off the top's M5
        tracks unless its x position keeps the track grid.
@@ -309,7 +310,7 @@ what has been run, on the commit that the README names.
        flow depends on it.
      - A clean-checkout build and CI building the same top that sign-off
        judges.
-     - passes on runs p10 and t20: the map is made by the partition's flow from its routed database before the final stage, and a clean-checkout CI run rebuilt the same partition and top (flow gates +1.4/+12.7 ps and -35.2/+12.3 ps, equal to p10 and t20)
+     - passes on runs p12 and t25: the map is made by the partition's flow from its routed database before the final stage, and a clean-checkout CI run rebuilt the same partition and top (flow gates +9.7/+14.2 ps and -7.4/-3.4 ps, equal to p12 and t25)
    * - R22
      - An abstract whose supply pins are cut after the layout (4,037 VDD
        pins) matches neither the partition's GDS nor the hand-off, and a
@@ -321,7 +322,7 @@ what has been run, on the commit that the README names.
      - Sign-off's macros, lvs and routing checks at both levels, the
        project's abstract check, and a region-by-region comparison of the
        top's injected current with the partition's map.
-     - passes on runs p10 and t20: the supply pins (48 a net) are made in the partition's own stage and every view is written after it; sign-off's macros, lvs and routing checks pass at the partition (p10) and its macros check at the top (t20), and the abstract check passes
+     - passes on runs p12 and t25: the supply pins (48 a net) are made in the partition's own stage and every view is written after it; sign-off's macros, lvs and routing checks pass at the partition (p12) and its macros and grid checks at the top (t25), and the abstract check passes. The top's lvs check outgrows the machine and has no verdict (open, 'tool:' row)
    * - R23
      - The move of the memories was judged with the layout tool's solver,
        which read 2.41% where sign-off read 2.80% on the same abstract.
@@ -330,7 +331,7 @@ what has been run, on the commit that the README names.
      - Before the floorplan work, sign-off's power and ir checks are run on
        the existing top with the turned map and the memories counted once.
      - Sign-off's ir at both levels on the new layout.
-     - passes: sign-off's ir on t19 with p8's current map turned to the port edge and 90.6 mW a partition read 1.41% VDD and 1.23% VSS, and on the laid-out move (t20) 1.15% and 1.25%
+     - passes: sign-off's ir on t19 with p8's current map turned to the port edge and 90.6 mW a partition read 1.41% VDD and 1.23% VSS, and on the laid-out move 1.15% and 1.25% (t20) and 1.42% and 1.22% (t25)
    * - R24
      - The plan's power and IR figures still carry the memories' power
        twice: 31.5 mW of estimates were added on top of the memories'
@@ -351,4 +352,4 @@ what has been run, on the commit that the README names.
      - The shift-workload script uses a map of its own, or equal current per
        strap piece.
      - The shift-workload IR script on the new layout at both levels.
-     - passes on runs p10 and t20: the shift-workload script feeds each partition by a shift map of its own and reads 0.73 mV on the partition and 0.54% (VDD) and 0.58% (VSS) at the top at 1.25 times, against 3%
+     - passes on runs p10 and t20: the shift-workload script feeds each partition by a shift map of its own and reads 0.73 mV on the partition and 0.54% (VDD) and 0.58% (VSS) at the top at 1.25 times, against 3%. Not run on p12 and t25
