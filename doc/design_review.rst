@@ -144,8 +144,8 @@ what has been run, on the commit that the README names.
        IR script.
      - passes: sign-off's ir reads 0.41% (VDD) and 0.39% (VSS) on the
        partition (p12) and 1.42% and 1.22% on the top (t25), 1.83% and
-       1.61% together against 2.4%. Shift workload: 0.54% and 0.58% at the
-       top at 1.25 times on t20 (not run on t25)
+       1.61% together against 2.4%. Shift workload: 0.51% (VDD) and 0.55%
+       (VSS) at the top at 1.25 times on t25
    * - R8
      - At ``LANES = 1`` with both readies high, ``adv`` never falls and each
        partition receives two atoms per cycle for one lane. Running ``adv``
@@ -352,4 +352,4 @@ what has been run, on the commit that the README names.
      - The shift-workload script uses a map of its own, or equal current per
        strap piece.
      - The shift-workload IR script on the new layout at both levels.
-     - passes on runs p10 and t20: the shift-workload script feeds each partition by a shift map of its own and reads 0.73 mV on the partition and 0.54% (VDD) and 0.58% (VSS) at the top at 1.25 times, against 3%. Not run on p12 and t25
+     - passes on runs p12 and t25: the shift-workload script feeds each partition by a shift map of its own and reads 0.60 mV (VDD) and 0.57 mV (VSS) on the partition and 0.51% (VDD) and 0.55% (VSS) at the top at 1.25 times, against 3%

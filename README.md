@@ -71,7 +71,7 @@ for the export read pointer's -22.3 ps on run t19).
 | Stagger slots | k T/6 within 83.3 ps, high time 45 to 55% | at SS top B's slot 110.6 ps early (missed); TT and FF met; high times 49.8 to 50.7%; taps 11/2, 32/4, 56/0 | stagger script on t25 |
 | Static IR, partition | 0.5% | 0.41% (VDD), 0.39% (VSS) | p12 |
 | Static IR, top | 1.9% | 1.42% (VDD), 1.22% (VSS), with each partition at 90.65 mW; with the partition's 0.41% and 0.39%, 1.83% and 1.61% against 2.4% | t25 (`--only`) |
-| Shift-workload IR | 3% at 1.25 x, both levels | top 0.58% (VSS), 0.54% (VDD); partition 0.73 mV at 1.0 x | shift IR script on t20, p10 (not run on t25, p12) |
+| Shift-workload IR | 3% at 1.25 x, both levels | top 0.55% (VSS), 0.51% (VDD); partition 0.60 mV (VDD), 0.57 mV (VSS) at 1.0 x | shift IR script on t25, p12 |
 | Power | about 91 mW a partition | 90.65 mW a partition (workload, TT) | p12 |
 | Cells | about 70,000 a partition, 30,000 top | partition 39,597 synthesized, 49,070 routed; top 84,997 routed | p12, t25 |
 | Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 20/20; partition 30/30 and 19/20 | sign-off of t25 (`--only`) and of p12 |
@@ -110,7 +110,8 @@ Closed:
   electrical, corners, power, mutants, ir, exceptions, constrained, sdc and
   levels checks in a run of their own.
 - The shift taps generated from the layout (t25), the flow's gate counting
-  the port budgets as sign-off does, the chains, SLVT and hold-buffer share.
+  the port budgets as sign-off does, the chains, SLVT, hold-buffer share and
+  shift-workload IR (0.51% VDD, 0.55% VSS at the top at 1.25 times).
 
 Open (each of sign-off's misses, and each miss of the flow's gate and of
 flat timing, stands in sign-off's pending list with its figure and cause):
