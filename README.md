@@ -107,8 +107,9 @@ Closed:
   VDD, 1.22% VSS). Sign-off's lock, size, structure, design, grid,
   crossings, equiv, placement, coverage, bench and rtl checks pass in the
   whole run that was stopped, and its macros, gatesim, parasitics,
-  electrical, corners, power, mutants, ir, exceptions, constrained, sdc and
-  levels checks in a run of their own.
+  electrical, corners, power, mutants, ir, exceptions, constrained, sdc,
+  levels, routing and goals checks (latency 13 cycles, pass 140 cycles, die
+  91,140 um2) in runs of their own.
 - The shift taps generated from the layout (t25), the flow's gate counting
   the port budgets as sign-off does, the chains, SLVT, hold-buffer share and
   shift-workload IR (0.51% VDD, 0.55% VSS at the top at 1.25 times).
@@ -143,11 +144,11 @@ flat timing, stands in sign-off's pending list with its figure and cause):
   stopped after 30 (see Runs, section Sign-off memory). Two 'tool:' rows
   say so. The other checks were judged in runs of their own; lvs has no
   sign-off verdict at the top, and the flow's gate (every signal net routed,
-  no router violation, no supply pin off its net) stands in for it. Goals,
-  which reads figures from other checks, could not be judged in a run of its
-  own, and record was not run.
-  Sign-off's drc and routing checks were started in a run of their own
-  after the lvs run and had not finished when this was written.
+  no router violation, no supply pin off its net) stands in for it. Goals
+  passes in a run with the bench and placement checks whose figures it
+  reads, and routing passes in a run of its own; record was not run.
+  Sign-off's drc check was still running in that run when this was
+  written.
 - Release 1.0: `make signoff` from a clean checkout and sign-off's
   `--release` were not run, because the top is not signed off.
 
