@@ -108,8 +108,8 @@ Closed:
   crossings, equiv, placement, coverage, bench and rtl checks pass in the
   whole run that was stopped, and its macros, gatesim, parasitics,
   electrical, corners, power, mutants, ir, exceptions, constrained, sdc,
-  levels, routing and goals checks (latency 13 cycles, pass 140 cycles, die
-  91,140 um2) in runs of their own.
+  levels, routing, drc and goals checks (latency 13 cycles, pass 140
+  cycles, die 91,140 um2) in runs of their own.
 - The shift taps generated from the layout (t25), the flow's gate counting
   the port budgets as sign-off does, the chains, SLVT, hold-buffer share and
   shift-workload IR (0.51% VDD, 0.55% VSS at the top at 1.25 times).
@@ -146,9 +146,8 @@ flat timing, stands in sign-off's pending list with its figure and cause):
   sign-off verdict at the top, and the flow's gate (every signal net routed,
   no router violation, no supply pin off its net) stands in for it. Goals
   passes in a run with the bench and placement checks whose figures it
-  reads, and routing passes in a run of its own; record was not run.
-  Sign-off's drc check was still running in that run when this was
-  written.
+  reads, and routing and drc pass in a run of their own (the deck on 191 of
+  the die's 952 windows); record was not run.
 - Release 1.0: `make signoff` from a clean checkout and sign-off's
   `--release` were not run, because the top is not signed off.
 
