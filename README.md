@@ -35,9 +35,10 @@ SS on t25, against 83.3 ps allowed.
 
 Figures come from runs p12 and t25 and their sign-off runs. Run p12 was
 made from the files of commit 06a5a01 and run t25 from those of commit
-56a4401. Sign-off of both read the files of commit c7e67b2, which adds the
-stagger taps generated from t25, the four-thread setting, the records and
-the pending rows. A clean checkout of c7e67b2, built as CI builds it with an
+56a4401. Sign-off of p12 read the files of 06a5a01. Sign-off of t25 read
+those of commit c7e67b2, which adds the stagger taps generated from t25, the
+four-thread setting, the records and the pending rows; its later runs of
+their own read the pending rows of the later commits. A clean checkout of c7e67b2, built as CI builds it with an
 empty HOME, gave the same flow gates as p12 and t25 (partition setup +9.7 ps
 and hold +14.2 ps, top setup -7.4 ps and hold -3.4 ps, both listed) and
 passed in 38 minutes, beside a sign-off run. The top's bench, coverage and
