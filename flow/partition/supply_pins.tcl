@@ -144,6 +144,20 @@ if {![llength $regions]} {
 }
 set total_current [tcl::mathop::+ {*}[lmap region $regions {lindex $region 5}]]
 
+# One pin a net takes every piece of the net, whatever its region: the map
+# then gives no share, and the report names the pin's region -1
+if {![string is integer -strict $pins_per_net] || $pins_per_net < 1} {
+  puts "supply_pins.tcl: the pin count a net is not a positive whole number: '$pins_per_net'"
+  exit 2
+}
+if {$pins_per_net == 1} {
+  set regions [list [list -1 \
+    [tcl::mathfunc::min {*}[lmap region $regions {lindex $region 1}]] \
+    [tcl::mathfunc::min {*}[lmap region $regions {lindex $region 2}]] \
+    [tcl::mathfunc::max {*}[lmap region $regions {lindex $region 3}]] \
+    [tcl::mathfunc::max {*}[lmap region $regions {lindex $region 4}]] $total_current]]
+}
+
 # Cut each net's straps and make its pins
 set report [open $report_file w]
 puts $report "pin,net,region,pieces,x_min_um,y_min_um,x_max_um,y_max_um"
