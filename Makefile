@@ -15,7 +15,8 @@ include flow/partition/partition.mk
 -include tools/sim*.mk
 -include flow/handoff.mk
 
-.PHONY: help tools-check doc-images test test-function test-layout signoff test-flow test-early test-check test-cases clean
+.PHONY: help tools-check doc-images test test-function test-layout signoff test-flow test-early test-check test-cases clean \
+  check-over-partitions check-over-partitions-bad
 
 # Simulation tests of tools/sim*.mk
 SIM_TESTS ?= bench bench-own test-partition test-stagger
@@ -73,7 +74,7 @@ endef
 # The top's cases hold no standard cells, so their utilisation misses too
 TOP_CASE_LEFS = $(filter-out %/$(PARTITION).lef,$(TOP_LEFS)) tests/cases/floorplan_top_bad_block.lef
 
-test-cases: test-scan-cut-bad check-shift-taps-bad
+test-cases: test-scan-cut-bad check-shift-taps-bad check-over-partitions-bad
 	$(call case_fails,tests/cases/floorplan_bad.def,flow/partition/targets.tcl,bad,$(PARTITION_LEFS),build/check_cases.log,\
 	  utilisation pin_sides macros keepouts scan_chains chain_balance)
 	$(call case_fails,tests/cases/floorplan_top_bad.def,flow/top/targets.tcl,placed,$(TOP_CASE_LEFS),\
@@ -81,6 +82,23 @@ test-cases: test-scan-cut-bad check-shift-taps-bad
 	$(call case_fails,tests/cases/floorplan_top_channel_bad.def,flow/top/targets.tcl,placed,$(TOP_CASE_LEFS),\
 	  build/check_cases_channel.log,channels utilisation)
 	@echo "test-cases: the check failed each bad layout on exactly its targets, as it must"
+
+# The top's own shapes over each partition instance: nothing below M6, and
+# its M6 (the bottom plates of its supply vias) on the partition's own M6.
+# The bad case draws M5 over a partition and M6 off its strap.
+PYTHON_EXE ?= python3
+check-over-partitions: $(TOP_BUILD)/final/$(TOP).gds
+	$(PYTHON_EXE) -B flow/checks/over_partitions.py $< --cell $(PARTITION)
+
+check-over-partitions-bad:
+	@mkdir -p build/cases
+	@$(PYTHON_EXE) -B tests/cases/over_partitions_bad.py build/cases/over_partitions_bad.gds
+	@$(PYTHON_EXE) -B flow/checks/over_partitions.py build/cases/over_partitions_bad.gds \
+	  > build/cases/over_partitions.log 2>&1; status=$$?; cat build/cases/over_partitions.log; \
+	if [ $$status -ne 1 ]; then echo "$@: the check exited $$status on its bad input, not 1"; exit 1; fi; \
+	for miss in below_M6 off_pins; do grep -q "^  miss  $$miss:" build/cases/over_partitions.log \
+	  || { echo "$@: $$miss was not found missed"; exit 1; }; done
+	@echo "$@: the check failed its bad input, as it must"
 
 # Sign-off's checks of function at one level: lock, design, bench, coverage
 # and mutants
@@ -133,7 +151,7 @@ signoff:
 	$(MAKE) final-partition abstract-partition final-top || status=1; \
 	$(SIGNOFF) run signoff/hb_partition.toml --out build/signoff/hb_partition -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/columbine_hb.toml --out build/signoff/columbine_hb -j $(TOP_SIGNOFF_THREADS) || status=1; \
-	$(MAKE) -k check-levels test-scan-partition test-scan-top check-signoff-scripts test-equiv \
+	$(MAKE) -k check-levels test-scan-partition test-scan-top check-signoff-scripts test-equiv check-over-partitions \
 	  CHECK_REQUIRE_TOP=1 || status=1; \
 	exit $$status
 
