@@ -144,13 +144,21 @@ doc-images: $(PARTITION_BUILD)/final/$(PARTITION).gds $(TOP_BUILD)/final/$(TOP).
 TOP_SIGNOFF_THREADS ?= 4
 
 # Whole sign-off of every level, rebuilt from the committed files, then the
-# project's own scripts. It runs outside CI and every part runs even when an
-# earlier one fails, so that each miss is seen.
+# project's own scripts. The shift mode's taps are a product of the top's
+# layout, which its stages do not read: the top's sign-off runs only once the
+# committed taps are found to be those of the rebuilt layout. It runs
+# outside CI, and every other part runs even when an earlier one fails, so
+# that each miss is seen.
 signoff:
 	@status=0; \
 	$(MAKE) final-partition abstract-partition final-top || status=1; \
 	$(SIGNOFF) run signoff/hb_partition.toml --out build/signoff/hb_partition -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/columbine_hb.toml --out build/signoff/columbine_hb -j $(TOP_SIGNOFF_THREADS) || status=1; \
+	if $(MAKE) check-shift-taps; then \
+	  $(SIGNOFF) run signoff/columbine_hb.toml --out build/signoff/columbine_hb -j $(TOP_SIGNOFF_THREADS) || status=1; \
+	else \
+	  echo "signoff: the shift taps in $(SHIFT_TAPS) are not those of the rebuilt top, or could not be measured;" \
+	    "the top's sign-off was not run (make shift-taps writes them from the layout)"; status=1; \
+	fi; \
 	$(MAKE) -k check-levels test-scan-partition test-scan-top check-signoff-scripts test-equiv check-over-partitions \
 	  CHECK_REQUIRE_TOP=1 || status=1; \
 	exit $$status

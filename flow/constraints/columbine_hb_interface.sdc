@@ -29,16 +29,71 @@ set_load 10 [all_outputs]
 # from the register nearest the mean, an input took that register's late
 # arrival for setup and its early one for hold, with no common path between
 # it and the capture register, and lost about 90 ps to the derates at SS.
-# The flow times two corners at once and counts from that register, as do the
-# group clocks of shift mode, whose delays count from their root. The flow's
-# gate times one corner a session and sets one_corner_session, so that it
-# counts the flow's budgets as sign-off does.
+# The group clocks of shift mode count from their root. The flow's gate times
+# one corner a session and sets one_corner_session, so that it counts the
+# flow's budgets as sign-off does.
+#
+# The flow's stages time both corners in one session, where a number can't
+# stand for two corners' means. They count from the register nearest the
+# mean (-reference_pin) and correct each budget by that register's distance
+# from the mean: setup (-max) by the slow corner's, hold (-min) by the fast
+# corner's, so that setup at SS and hold at FF count from the mean as in
+# sign-off. Uncorrected, the routed repair of run t25 read setup 46 ps
+# worse than the gate at the pp stream's ready input (-32.9 against +13.4
+# ps at u_port/q[523]) and at its data outputs, judged its worst slack
+# -66.9 ps against the gate's -7.4 ps, and undid the round that mended hold.
+unset -nocomplain ::port_reference_cache
 if {[info commands port_delay] eq ""} {
+  # The clock's arrival at a pin in one corner, early or late, in ps
+  proc port_reference_arrival {clock pin corner side} {
+    set head "([get_name [get_clocks $clock]] ^) r "
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+      error "port_delay: no arrival of $clock at [get_full_name $pin] in corner $corner"
+    }
+    return [expr {$side eq "early" ? $early : $late}]
+  }
+
+  # {reference options, {side command: correction}} of a clock, once a read
+  proc port_reference {clock} {
+    if {[info exists ::port_reference_cache] && [dict exists $::port_reference_cache $clock]} {
+      return [dict get $::port_reference_cache $clock]
+    }
+    set options [at_mean_arrival $clock]
+    set index [lsearch -exact $options -reference_pin]
+    set corrections {}
+    if {$index >= 0} {
+      set corners [lsort [lmap scene [sta::scenes] { $scene name }]]
+      if {$corners ne {fast slow}} {
+        error "port_delay: a two-corner flow session needs the corners slow and fast, not $corners"
+      }
+      set pin [lindex $options [expr {$index + 1}]]
+      set slow_mean [mean_clock_arrival $clock slow]
+      set fast_mean [mean_clock_arrival $clock fast]
+      set corrections [dict create \
+        "-max set_input_delay" [expr {$slow_mean - [port_reference_arrival $clock $pin slow late]}] \
+        "-min set_input_delay" [expr {$fast_mean - [port_reference_arrival $clock $pin fast early]}] \
+        "-max set_output_delay" [expr {[port_reference_arrival $clock $pin slow early] - $slow_mean}] \
+        "-min set_output_delay" [expr {[port_reference_arrival $clock $pin fast late] - $fast_mean}]]
+      puts [format "port_delay: %s counts from %s, corrected by %s" $clock [get_full_name $pin] \
+        [join [dict values [dict map {key value} $corrections { format "%s %+.1f" $key $value }]] ", "]]
+    }
+    dict set ::port_reference_cache $clock [list $options $corrections]
+    return [list $options $corrections]
+  }
+
   proc port_delay {command clock side value ports} {
     set caller_mode [uplevel 1 [list set mode]]
     set two_corners [expr {$caller_mode eq "flow" && ![info exists ::one_corner_session]}]
-    if {$two_corners || [get_property [get_clocks $clock] is_generated]} {
+    if {[get_property [get_clocks $clock] is_generated]} {
       $command {*}[at_mean_arrival $clock] $side $value $ports
+      return
+    }
+    if {$two_corners} {
+      lassign [port_reference $clock] options corrections
+      set correction [expr {[dict exists $corrections "$side $command"] ? [dict get $corrections "$side $command"] : 0.0}]
+      $command {*}$options $side [expr {$value + $correction}] $ports
       return
     }
     set mean [mean_clock_arrival $clock]

@@ -89,7 +89,7 @@ export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL        = $(TOP_FLOW_DIR)/cts_pre.tcl
 export CTS_ARGS           = $(TOP_CTS_ARGS)
-export TOP_PORT_LATE      = 25
+export TOP_PORT_LATE      = 10
 export POST_CTS_TCL       = $(TOP_FLOW_DIR)/cts.tcl
 export TOP_FLOW_DIR
 export HOLD_SLACK_MARGIN  = 0

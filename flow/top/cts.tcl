@@ -24,6 +24,10 @@ source $::env(TOP_FLOW_DIR)/lockup_clocks.tcl
 # Clock the distribution's scale registers late, for their long input paths
 source $::env(TOP_FLOW_DIR)/useful_skew.tcl
 
+# Delay the top groups' shift slots, whose trees are shallower than the
+# partitions'
+source $::env(TOP_FLOW_DIR)/shift_balance.tcl
+
 # Repair setup and hold against them, then legalise
 repair_timing_helper
 detailed_placement

@@ -14,10 +14,15 @@ $line_net setDoNotTouch 1
 puts "Clock tree: [$line_net getName] from [lindex $line_root 0] is left as drawn, [llength [$line_net getITerms]] pins"
 
 # Clock the stream port registers, their spares and the skids' flags late,
-# by the value below, which stays inside the 37 ps around the mean arrival
+# by TOP_PORT_LATE, which stays inside the 37 ps around the mean arrival
 # that the port registers are held to. Each stream's ready reaches them in
 # its own cycle from a port whose budget counts from the mean arrival, and
-# on the built tree they came 20 ps early.
+# their data leave for the output pins. On run t25, by the flow's gate at
+# SS, the ready paths allowed a clock from 30 ps before the mean and the pp
+# stream's data outputs one up to 51 ps after it; 10 ps lies near the middle
+# and keeps 27 ps to the port skew limit. (Before the flow counted its port
+# budgets as sign-off does, its stages read the ready paths 46 ps worse, and
+# 25 ps was used.)
 set late_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isSequential]} continue

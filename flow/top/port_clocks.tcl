@@ -12,10 +12,11 @@ set routed [expr {[info exists ::port_clocks_routed] && $::port_clocks_routed}]
 set port_window [expr {$routed ? 30.0 : 20.0}]
 set late_window [expr {$routed ? 33.0 : 32.0}]
 set leaf_window 8.0
-# Leaves are sought within the first reach, then within the second. On run
-# t23 a whole region of stream port registers came 50 to 68 ps late after
-# routing, with no leaf near the mean within 25 um.
-set reaches {25.0 60.0}
+# Registers are moved one by one only within this reach. On run t25,
+# registers moved onto leaves up to 46 um away (a second reach of 60 um)
+# gave those leaves 71.1 ps of clock slew at TT against the 60 ps allowed;
+# a region that is late as a whole now moves by its leaf buffers (below).
+set reaches {25.0}
 # Registers moved onto one leaf at most; on run t24, 30 went onto one leaf
 set leaf_most 6
 set added {}
@@ -103,6 +104,7 @@ dict for {pin time} $arrivals {
   set net [$iterm getNet]
   dict lappend leaves [$net getName] [list $time [$inst getLocation]]
   dict set register_arrival [$inst getName] $time
+  dict set register_leaf [$inst getName] [$net getName]
 }
 puts [format "Clock tree: %d port registers, mean arrival of clk %.1f ps at %d registers, corner %s" \
   [dict size $port_registers] $mean [dict size $arrivals] $corner]
@@ -112,8 +114,102 @@ set changed {}
 if {$routed} {
   global_route -start_incremental
 }
+
+# Move late or early leaves whole. On runs t23 to t25 a region of stream port
+# registers came 50 to 68 ps late after routing: four leaf buffers side by
+# side, fed from a branch that ran 110 um east and back (routed lengths
+# within 20% of each net's bounding box), while leaf buffers of an on-time
+# branch stood within a few um of them. A leaf whose port registers lie
+# outside their window on average takes its input from the input net of
+# another leaf buffer nearby whose arrival puts it near its target, so its
+# own wires, and its registers' clock slew, stay as the tree built them. The
+# new arrival is taken as that buffer's input arrival plus the moved leaf's
+# own buffer and wire delay. At most two leaves join one parent net.
+set leaf_window_move 12.0
+set leaf_reach 30.0
+set parent_most 2
+set late_offset $::env(TOP_PORT_LATE)
+proc leaf_arrival {pin corner} {
+  set head "(clk ^) r "
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    utl::error FLW 955 "port_clocks.tcl: no arrival of clk at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+proc leaf_buffer {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# The port registers of each leaf, with the error of each from its target
+set leaf_errors {}
 dict for {name inst} $port_registers {
   if {![dict exists $register_arrival $name]} continue
+  set target [expr {[regexp $late_pattern $name] ? $late_offset : 0.0}]
+  dict lappend leaf_errors [dict get $register_leaf $name] \
+    [expr {[dict get $register_arrival $name] - $mean - $target}]
+}
+# Every leaf buffer of a register leaf, with its input pin's arrival
+set parents {}
+dict for {leaf sinks} $leaves {
+  set input [leaf_buffer [$block findNet $leaf]]
+  if {$input eq ""} continue
+  lappend parents [list $input [leaf_arrival [sta::db_to_sta_pin $input] $corner] [$input getNet]]
+}
+set moved_leaves {}
+set parent_added {}
+dict for {leaf errors} $leaf_errors {
+  set error [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+  if {abs($error) <= $leaf_window_move} continue
+  set leaf_net [$block findNet $leaf]
+  set input [leaf_buffer $leaf_net]
+  if {$input eq ""} continue
+  set root [branch_root $leaf_net]
+  set own_input [leaf_arrival [sta::db_to_sta_pin $input] $corner]
+  lassign [$input getAvgXY] ok x y
+  set best ""
+  foreach candidate $parents {
+    lassign $candidate other arrival parent
+    if {[$parent getName] eq [[$input getNet] getName]} continue
+    if {[dict exists $parent_added [$parent getName]] && [dict get $parent_added [$parent getName]] >= $parent_most} continue
+    lassign [$other getAvgXY] ok ox oy
+    set distance [expr {(abs($ox - $x) + abs($oy - $y)) / double($dbu)}]
+    if {$distance > $leaf_reach} continue
+    set new_error [expr {$error + $arrival - $own_input}]
+    if {abs($new_error) > $leaf_window_move} continue
+    if {[branch_root $parent] ne $root} continue
+    if {$best eq "" || abs($new_error) < abs([lindex $best 1])} {
+      set best [list $parent $new_error $distance]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "Clock tree: leaf %s is %+.1f ps from its target, and no parent net within %.0f um puts it near" \
+      $leaf $error $leaf_reach]
+    continue
+  }
+  lassign $best parent new_error distance
+  set old_parent [$input getNet]
+  $input disconnect
+  $input connect $parent
+  dict incr parent_added [$parent getName]
+  lappend changed $old_parent $parent
+  dict set moved_leaves $leaf 1
+  puts [format "Clock tree: leaf %s (%d port registers, %+.1f ps from their target) moved from %s to %s, %.1f um away, %+.1f ps expected" \
+    $leaf [llength $errors] $error [$old_parent getName] [$parent getName] $distance $new_error]
+}
+puts "Clock tree: [dict size $moved_leaves] leaves moved to another parent net"
+dict for {name inst} $port_registers {
+  if {![dict exists $register_arrival $name]} continue
+  if {[dict exists $moved_leaves [dict get $register_leaf $name]]} continue
   set offset [expr {[dict get $register_arrival $name] - $mean}]
   set window [expr {[regexp $late_pattern $name] ? $late_window : $port_window}]
   if {abs($offset) <= $window} continue
@@ -166,10 +262,10 @@ if {$routed} {
     }
   }
   global_route -end_incremental
-  if {$moved} {
+  if {$moved || [dict size $moved_leaves]} {
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
       -droute_end_iter 64 -verbose 1
   }
-} elseif {$moved} {
+} elseif {$moved || [dict size $moved_leaves]} {
   estimate_parasitics -placement
 }

@@ -39,9 +39,10 @@ TOP_FLOOR_HOOKS := $(TOP_CONFIG) flow/top/outline.tcl flow/top/floorplan.tcl flo
 TOP_PLACE_HOOKS := $(TOP_CONFIG) flow/top/stitch.tcl flow/top/ready.tcl flow/top/repair.tcl flow/common/scan_stitch.tcl \
   $(TOP_PARTITION_NETLIST)
 TOP_CTS_HOOKS := $(TOP_CONFIG) flow/top/cts_pre.tcl flow/top/cts.tcl flow/top/port_clocks.tcl \
-  flow/top/lockup_clocks.tcl flow/top/useful_skew.tcl
+  flow/top/lockup_clocks.tcl flow/top/useful_skew.tcl flow/top/shift_balance.tcl
 TOP_GRT_HOOKS := $(TOP_CONFIG) tools/hooks/top_grt_pre.tcl
-TOP_ROUTE_HOOKS := $(TOP_CONFIG) tools/hooks/top_route_post.tcl flow/top/supply_vias.tcl flow/top/port_clocks.tcl
+TOP_ROUTE_HOOKS := $(TOP_CONFIG) tools/hooks/top_route_post.tcl flow/top/supply_vias.tcl flow/top/port_clocks.tcl \
+  $(TOP_SDC_FILES)
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gate-top check-top \
   early-top early-top-synth image-top signoff-top-design
