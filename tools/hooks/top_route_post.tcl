@@ -8,6 +8,15 @@
 set ::port_clocks_routed 1
 source $::env(TOP_FLOW_DIR)/port_clocks.tcl
 
+# Read the constraints again on the extracted layout, so that the port
+# budgets count from its clock arrivals. The stage's own constraints were
+# written after global routing, from the placement's arrivals: on run t25
+# they put the routed repair's worst setup at -66.9 ps where the gate read
+# -7.4 ps.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+
 # Repair setup and hold again on extracted wires. The band's long routes
 # differ most from the placement estimate that the clock tree step repaired on.
 # Hold is repaired with 12 ps to spare. On run t19 this session read up to
