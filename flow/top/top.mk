@@ -116,13 +116,38 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sum
 
 route-top: $(TOP_RESULTS)/5_route.odb
 
+# Repair on the routed layout in one session a corner, with the port budgets
+# as numbers as in sign-off: the slow corner for setup, then the fast corner
+# for hold. The two-corner sessions of the stages count the budgets from a
+# register near the mean, whose shared tree gives some port paths a credit
+# that sign-off does not (tools/hooks/top_eco.tcl). Each session routes what
+# it changed; the layout goes on to the final stage.
+TOP_ECO_HOOKS := tools/hooks/top_eco.tcl $(TOP_SDC_FILES)
+top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
+top_eco = ECO_CORNER=$(1) ECO_LIBS="$(2)" ECO_ODB=$(abspath $(3)) ECO_OUT=$(abspath $(4)) \
+  ECO_SDC=$(abspath $(TOP_SDC)) ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  ECO_DRC=$(abspath $(TOP_BUILD)/eco/$(1)_drc.rpt) MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(call top_setting,MIN_CLK_ROUTING_LAYER) \
+  $(pnr_script) tools/hooks/top_eco.tcl > $(TOP_BUILD)/eco/$(1).log 2>&1 || { tail -20 $(TOP_BUILD)/eco/$(1).log; exit 1; }
+$(eval $(call content_stamp,$(TOP_STAMPS)/eco.sum,$(TOP_RESULTS)/5_route.odb $(TOP_ECO_HOOKS)))
+
+$(TOP_RESULTS)/5_5_eco.odb: $(TOP_STAMPS)/eco.sum
+	@echo "routed repair, one corner a session: $(TOP)"
+	@mkdir -p $(TOP_BUILD)/eco
+	@$(call top_eco,slow,$(TOP_SLOW_LIBS),$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_5_eco_slow.odb)
+	@$(call top_eco,fast,$(TOP_FAST_LIBS),$(TOP_RESULTS)/5_5_eco_slow.odb,$@)
+	@grep -h "^top_eco.tcl: " $(TOP_BUILD)/eco/slow.log $(TOP_BUILD)/eco/fast.log
+
+eco-top: $(TOP_RESULTS)/5_5_eco.odb
+
 # Final database, parasitics, netlist without taps and fill, and the GDS
 # merged with the partition's and the kit's
-$(eval $(call content_stamp,$(TOP_STAMPS)/final.sum,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(PARTITION_BUILD)/final/$(PARTITION).gds))
+$(eval $(call content_stamp,$(TOP_STAMPS)/final.sum,$(TOP_RESULTS)/5_5_eco.odb $(TOP_CONFIG) $(PARTITION_BUILD)/final/$(PARTITION).gds))
 
 $(TOP_BUILD)/final/$(TOP).gds: $(TOP_STAMPS)/final.sum
 	@echo "final: $(TOP)"
-	$(top_flow) do-finish do-gds
+	cp $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(top_flow) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.def $(@D)/$(TOP).def
 	cp $(TOP_RESULTS)/6_final.v $(@D)/$(TOP).v
@@ -136,10 +161,10 @@ final-top: $(TOP_BUILD)/final/$(TOP).gds
 # The flow's result: constraints, supply, routing, router violations and slack
 # The port budgets count from the mean clock arrival of one corner, so the
 # gate reads the constraints once for each corner, as sign-off does
-gate-top: $(TOP_RESULTS)/5_route.odb
+gate-top: $(TOP_RESULTS)/5_5_eco.odb
 	$(foreach corner,slow fast,GATE_NAME=$(TOP) GATE_ODB=$(abspath $<) GATE_PENDING=signoff/pending \
 	GATE_SLOW_LIBS="$(TOP_SLOW_LIBS)" GATE_FAST_LIBS="$(TOP_FAST_LIBS)" GATE_CORNER=$(corner) GATE_SDC=$(TOP_SDC) \
-	GATE_DRC=$(abspath $(TOP_WORK)/reports/asap7/$(TOP)/base/5_route_drc.rpt) \
+	GATE_DRC=$(abspath $(TOP_BUILD)/eco/fast_drc.rpt) \
 	  $(pnr_script) flow/common/check_flow.tcl &&) true
 
 # Floorplan and scan targets on the placed and the routed layout, and the
