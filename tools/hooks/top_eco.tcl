@@ -1,0 +1,73 @@
+# Columbine-HB top: timing repair on the routed layout, one corner a session
+
+# The flow's stages time the slow and the fast corner in one session, where
+# no number can stand for both corners' mean clock arrival, so the port
+# budgets count from a register near the mean. That register's own clock
+# path is derated and shares part of the tree with the port registers, and
+# the credit for the shared part differs from path to path: on run t26 the
+# route step's repair read in_ready +40.3 ps where sign-off's way of timing
+# (one corner, the mean as a number) read -24.3 ps, 64.6 ps of shared-tree
+# credit. This stage times the routed layout in one session for each corner,
+# with the budgets as numbers, as the flow's gate and sign-off do: the slow
+# corner first, for setup, then the fast corner, for hold with the route
+# step's 12 ps to spare. Each session repairs, routes what it changed and
+# writes the layout on; the gate reads the result again.
+#
+# ECO_CORNER (slow or fast), ECO_LIBS, ECO_ODB, ECO_OUT, ECO_SDC, ECO_RULES,
+# ECO_DRC (the router's check afterwards)
+set corner $::env(ECO_CORNER)
+puts "top_eco.tcl: $::env(ECO_ODB), corner $corner"
+foreach file [concat $::env(ECO_LIBS) $::env(ECO_ODB) $::env(ECO_SDC) $::env(ECO_RULES)] {
+  if {![file readable $file]} {
+    puts "top_eco.tcl: cannot read $file"
+    exit 2
+  }
+}
+foreach lib $::env(ECO_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ECO_ODB)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# Read the constraints as the gate does, after the wires: one corner, the
+# budgets as numbers from the extracted tree's mean arrival
+extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES)
+set ::one_corner_session 1
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# Take the fillers out, and note their kinds to put them back
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP)} $master]} {
+    dict set fillers $master 1
+  }
+}
+remove_fillers
+
+set extract [list -ext_model_file $::env(ECO_RULES)]
+proc eco_slack {when} {
+  puts [format "top_eco.tcl: %s, %s corner: worst setup %.1f ps, worst hold %.1f ps" $when $::corner \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+eco_slack before
+if {$corner eq "slow"} {
+  repair_routed_timing -setup_margin 3 -skip_hold -extract_args $extract
+} else {
+  repair_routed_timing -hold_margin 12 -extract_args $extract
+}
+
+# Fill again, and mend any marker that the repair's routing left
+filler_placement [lsort [dict keys $fillers]]
+global_connect
+finish_route
+drt::check_drc -output_file $::env(ECO_DRC)
+extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES)
+eco_slack after
+write_db $::env(ECO_OUT)
+puts "top_eco.tcl: wrote $::env(ECO_OUT)"
