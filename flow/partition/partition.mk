@@ -141,7 +141,18 @@ map-partition: $(PARTITION_PINS)/current_map.csv
 # Supply pins cut at the top's M7 straps and shared out by the map. The
 # stamp holds the lines of the top's grid script and settings that the cut
 # reads, so that other changes to the top leave the partition as it is.
-PARTITION_PINS_PER_NET := 48
+#
+# One pin a net. Sign-off's lvs at the top traces each pin of a hardened
+# block as a terminal of its own, holding all of the block's metal that the
+# pin's shapes join, once for each of the four instances; every supply pin
+# of a net joins the same metal. On t25's layout with p12's strap pieces,
+# lvs alone peaked at 9.4 GB in 11 minutes with one pin a net, was stopped
+# at its 42 GB limit after 18 minutes with 13 pins a net (one a region of the
+# map, two in the busiest), and was stopped by the machine at 49 GB with 48
+# (Runs, section Partition pins and sign-off memory). The region counts of
+# the map no longer shape the pins; the strap pieces, cut at the top's straps,
+# stay as they are.
+PARTITION_PINS_PER_NET := 1
 PARTITION_TOP_GRID := flow/top/pdn.tcl
 PARTITION_TOP_CHANNEL := $(shell sed -n 's/^export TOP_CHANNEL_WIDTH *= *//p' flow/top/config.mk)
 PARTITION_TOP_STRAPS := $(shell grep -E '^(set_voltage_domain|define_pdn_grid|add_pdn_stripe .*-layer M7)' $(PARTITION_TOP_GRID) | sha256sum | cut -c1-16)
