@@ -8,9 +8,10 @@
 # the routed layout inside an incremental global route, gives each input
 # port whose net reaches anything but buffers one buffer beside its pin for
 # those loads, and fails on an output port that a buffer does not drive. It
-# then keeps every port net and the buffers on it from the repairs that
-# follow. It sets port_buffer_nets to the nets whose wires must be routed
-# again.
+# keeps the nets of those ports and their new buffers from the repairs that
+# follow; the other ports stay free, so that repair may still size their
+# buffers (a first try that kept every port net held setup at -179 ps). It
+# sets port_buffer_nets to the nets whose wires must be routed again.
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,8 +19,10 @@ set port_buffer_nets {}
 set added 0
 set kept 0
 
+# Buffers, inverters and the delay cells that hold repair sizes port buffers
+# to, as sign-off counts them (on t27 it named only the ready port)
 proc port_is_buffer {inst} {
-  return [regexp {^BUF} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
 foreach bterm [$block getBTerms] {
@@ -46,6 +49,12 @@ foreach bterm [$block getBTerms] {
       foreach iterm $logic {
         lappend port_buffer_nets [$iterm getNet]
       }
+      # Keep the port's net and its buffers as they are from now on
+      $net setDoNotTouch 1
+      foreach iterm [$net getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+        incr kept
+      }
       incr added
       puts [format "Port buffers: %s met %d pins of logic; a buffer now stands before them" $name [llength $logic]]
     }
@@ -55,13 +64,5 @@ foreach bterm [$block getBTerms] {
       utl::error FLW 991 "port_buffers.tcl: output $name is driven by [[$driver getInst] getName], no buffer"
     }
   }
-  # Keep the port's net and the buffers on it as they are from now on
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    if {[port_is_buffer [$iterm getInst]]} {
-      [$iterm getInst] setDoNotTouch 1
-      incr kept
-    }
-  }
 }
-puts "Port buffers: $added buffers added; $kept port buffers and every port net kept from the repairs"
+puts "Port buffers: $added buffers added; their $added port nets and $kept buffers kept from the repairs"
