@@ -8,16 +8,18 @@
 # the routed layout inside an incremental global route, gives each input
 # port whose net reaches anything but buffers one buffer beside its pin for
 # those loads, and fails on an output port that a buffer does not drive. It
-# keeps the nets of those ports and their new buffers from the repairs that
-# follow; the other ports stay free, so that repair may still size their
-# buffers (a first try that kept every port net held setup at -179 ps). It
-# sets port_buffer_nets to the nets whose wires must be routed again.
-set port_buffer_cell BUFx4_ASAP7_75t_R
+# keeps the nets of those ports from the repairs that follow, which may still
+# size the buffers on them; the other ports stay free. A first try that kept
+# every port net and buffer held setup at -179 ps, and one that kept the
+# ready port's two buffers at -36.7 ps, since the ready tree's first stage
+# could no longer be sized. The new buffer is a strong one for the same
+# reason. It sets port_buffer_nets to the nets whose wires must be routed
+# again.
+set port_buffer_cell BUFx12f_ASAP7_75t_L
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_buffer_nets {}
 set added 0
-set kept 0
 
 # Buffers, inverters and the delay cells that hold repair sizes port buffers
 # to, as sign-off counts them (on t27 it named only the ready port)
@@ -49,12 +51,8 @@ foreach bterm [$block getBTerms] {
       foreach iterm $logic {
         lappend port_buffer_nets [$iterm getNet]
       }
-      # Keep the port's net and its buffers as they are from now on
+      # Keep the port's net as it is from now on; its buffers may be sized
       $net setDoNotTouch 1
-      foreach iterm [$net getITerms] {
-        [$iterm getInst] setDoNotTouch 1
-        incr kept
-      }
       incr added
       puts [format "Port buffers: %s met %d pins of logic; a buffer now stands before them" $name [llength $logic]]
     }
@@ -65,4 +63,4 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-puts "Port buffers: $added buffers added; their $added port nets and $kept buffers kept from the repairs"
+puts "Port buffers: $added buffers added; their port nets kept from the repairs"
