@@ -118,28 +118,25 @@ route-top: $(TOP_RESULTS)/5_route.odb
 
 # Repair on the routed layout in one session a corner, with the port budgets
 # as numbers as in sign-off: the slow corner for setup, then the fast corner
-# for hold, with the flow's constraints and then capture mode's. The two-corner sessions of the stages count the budgets from a
+# for hold. The two-corner sessions of the stages count the budgets from a
 # register near the mean, whose shared tree gives some port paths a credit
 # that sign-off does not (tools/hooks/top_eco.tcl). Each session routes what
 # it changed; the layout goes on to the final stage.
-TOP_ECO_HOOKS := tools/hooks/top_eco.tcl flow/top/port_buffers.tcl $(TOP_SDC_FILES)
+TOP_ECO_HOOKS := tools/hooks/top_eco.tcl $(TOP_SDC_FILES)
 top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
-# $(call top_eco,CORNER,LIBS,IN,OUT,SDC,LOG)
 top_eco = ECO_CORNER=$(1) ECO_LIBS="$(2)" ECO_ODB=$(abspath $(3)) ECO_OUT=$(abspath $(4)) \
-  ECO_SDC=$(abspath $(5)) ECO_ROLE=$(1) ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-  ECO_DRC=$(abspath $(TOP_BUILD)/eco/$(6)_drc.rpt) TOP_FLOW_DIR=$(abspath flow/top) \
-  MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) \
+  ECO_SDC=$(abspath $(TOP_SDC)) ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  ECO_DRC=$(abspath $(TOP_BUILD)/eco/$(1)_drc.rpt) MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(call top_setting,MIN_CLK_ROUTING_LAYER) \
-  $(pnr_script) tools/hooks/top_eco.tcl > $(TOP_BUILD)/eco/$(6).log 2>&1 || { tail -20 $(TOP_BUILD)/eco/$(6).log; exit 1; }
+  $(pnr_script) tools/hooks/top_eco.tcl > $(TOP_BUILD)/eco/$(1).log 2>&1 || { tail -20 $(TOP_BUILD)/eco/$(1).log; exit 1; }
 $(eval $(call content_stamp,$(TOP_STAMPS)/eco.sum,$(TOP_RESULTS)/5_route.odb $(TOP_ECO_HOOKS)))
 
 $(TOP_RESULTS)/5_5_eco.odb: $(TOP_STAMPS)/eco.sum
 	@echo "routed repair, one corner a session: $(TOP)"
 	@mkdir -p $(TOP_BUILD)/eco
-	@$(call top_eco,slow,$(TOP_SLOW_LIBS),$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_5_eco_slow.odb,$(TOP_SDC),slow)
-	@$(call top_eco,fast,$(TOP_FAST_LIBS),$(TOP_RESULTS)/5_5_eco_slow.odb,$(TOP_RESULTS)/5_5_eco_fast.odb,$(TOP_SDC),fast)
-	@$(call top_eco,fast,$(TOP_FAST_LIBS),$(TOP_RESULTS)/5_5_eco_fast.odb,$@,flow/constraints/$(TOP)_capture.sdc,capture)
-	@grep -h "^top_eco.tcl: \|^Port buffers: " $(TOP_BUILD)/eco/slow.log $(TOP_BUILD)/eco/fast.log $(TOP_BUILD)/eco/capture.log
+	@$(call top_eco,slow,$(TOP_SLOW_LIBS),$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_5_eco_slow.odb)
+	@$(call top_eco,fast,$(TOP_FAST_LIBS),$(TOP_RESULTS)/5_5_eco_slow.odb,$@)
+	@grep -h "^top_eco.tcl: " $(TOP_BUILD)/eco/slow.log $(TOP_BUILD)/eco/fast.log
 
 eco-top: $(TOP_RESULTS)/5_5_eco.odb
 
@@ -167,7 +164,7 @@ final-top: $(TOP_BUILD)/final/$(TOP).gds
 gate-top: $(TOP_RESULTS)/5_5_eco.odb
 	$(foreach corner,slow fast,GATE_NAME=$(TOP) GATE_ODB=$(abspath $<) GATE_PENDING=signoff/pending \
 	GATE_SLOW_LIBS="$(TOP_SLOW_LIBS)" GATE_FAST_LIBS="$(TOP_FAST_LIBS)" GATE_CORNER=$(corner) GATE_SDC=$(TOP_SDC) \
-	GATE_DRC=$(abspath $(TOP_BUILD)/eco/capture_drc.rpt) \
+	GATE_DRC=$(abspath $(TOP_BUILD)/eco/fast_drc.rpt) \
 	  $(pnr_script) flow/common/check_flow.tcl &&) true
 
 # Floorplan and scan targets on the placed and the routed layout, and the
