@@ -13,16 +13,8 @@
 # step's 12 ps to spare. Each session repairs, routes what it changed and
 # writes the layout on; the gate reads the result again.
 #
-# The flow's constraints leave out the ports' test budgets of capture mode,
-# where the inputs are timed against the test clock: on t27 sign-off found
-# hold at FF 5.4 ps short there (in_data[640] to its port register), so the
-# fast corner has a second session with capture mode's own constraints.
-# The slow session also stands a buffer between every input port and its
-# logic again, and keeps the port nets from the repair (port_buffers.tcl).
-#
 # ECO_CORNER (slow or fast), ECO_LIBS, ECO_ODB, ECO_OUT, ECO_SDC, ECO_RULES,
-# ECO_DRC (the router's check afterwards), ECO_ROLE (the shift and capture
-# constraints' timing role), TOP_FLOW_DIR
+# ECO_DRC (the router's check afterwards)
 set corner $::env(ECO_CORNER)
 puts "top_eco.tcl: $::env(ECO_ODB), corner $corner"
 foreach file [concat $::env(ECO_LIBS) $::env(ECO_ODB) $::env(ECO_SDC) $::env(ECO_RULES)] {
@@ -45,7 +37,6 @@ set block [ord::get_db_block]
 extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES)
 set ::one_corner_session 1
 set ::clock_tree_built 1
-set ::env(SIGNOFF_ROLE) $::env(ECO_ROLE)
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
@@ -58,44 +49,6 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
-
-# Stand a buffer between each input port and its logic, placing the new
-# buffers alone, and route their nets
-if {$corner eq "slow"} {
-  global_route -start_incremental
-  source $::env(TOP_FLOW_DIR)/port_buffers.tcl
-  if {[llength $port_buffer_nets]} {
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    foreach inst [$block getInsts] {
-      if {[string match portbuf* [$inst getName]]} {
-        $inst setPlacementStatus PLACED
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-      }
-    }
-    foreach net [lsort -unique $port_buffer_nets] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  if {[llength $port_buffer_nets]} {
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-      -droute_end_iter 64 -verbose 1
-    extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES)
-  }
-}
 
 set extract [list -ext_model_file $::env(ECO_RULES)]
 proc eco_slack {when} {
