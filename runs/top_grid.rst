@@ -374,3 +374,42 @@ the vias' shares are the current that enters and leaves there, not the pins'
 alone. With the old one-pin abstract on t19 the same script found 19.3 and
 30.6 points, all of the partition's current entering through the middle
 column.
+
+One supply pin a net (p13, t27)
+-------------------------------
+
+Since run p13 each partition has one supply pin a net, holding all 990
+strap pieces of the net, because sign-off's lvs at the top did not fit the
+machine with more (Runs, section Partition pins and sign-off memory). The
+strap metal and the top's vias are unchanged.
+
+Sign-off's ir on t27, in its whole run: 1.24% on VDD and 1.21% on VSS, each partition drawing
+90.65 mW (p13). With the partition's own 0.41% and 0.39% the two levels
+come to 1.65% and 1.60%, against 2.4%. On t25, with 48 pins a net, it read 1.42%
+and 1.22%.
+
+The same comparison as above, of the current that the top's M6 to M7 vias
+pass over each partition by region of its map, against the map's share
+(``flow/checks/injected_current.py`` on the current files of each run):
+
+=========  ==================  ==================  ==================  ==================
+Instance   48 pins, VDD (t25)  48 pins, VSS (t25)  1 pin, VDD (t27)    1 pin, VSS (t27)
+=========  ==================  ==================  ==================  ==================
+u_part0    8.3 points          7.1 points          15.9 points         12.9 points
+u_part1    9.8 points          6.7 points          16.5 points         13.9 points
+u_part2    8.5 points          8.0 points          16.3 points         15.0 points
+u_part3    10.0 points         7.8 points          14.9 points         16.5 points
+=========  ==================  ==================  ==================  ==================
+
+(The figures for t25 were read again from its current files for this
+table; the earlier table above was read on t20.) With one pin a net the map
+no longer decides where each partition's current enters the top's grid:
+over u_part0 the vias of the port edge's middle regions (8 and 10, 28.6% of
+the map's current) pass 2.9% of it, and those of the middle row's regions
+4 and 6 pass 43.8% against the map's 13.9%. The vias also carry the top's
+own current where it crosses the partition's straps (134.3 mA against the
+map's 123.9 mA over u_part0). The drop at the top is therefore an estimate
+of the top's grid under a partition current that is placed by sign-off's
+model of a pin, not by the partition's layout; the partition's own drop is
+judged at its own level from its pins, and the two add up within the
+limits on both runs.
