@@ -15,7 +15,8 @@ requirements and the revised plan alone. R11 to R15 come from a review of the
 revised plan with the first pass's figures, and R16 to R20 from a review of
 the reshaped floorplan. R21 to R25 come from a review of the move of the
 partition's memories to its port edge and of how the memories' power is
-counted.
+counted. R26 to R29 are faults that the runs t20 to t27 showed, each with
+the case that failed.
 
 Each finding below has a test or run that covers it. The status column says
 what has been run, on the commit that the README names.
@@ -353,3 +354,70 @@ what has been run, on the commit that the README names.
        strap piece.
      - The shift-workload IR script on the new layout at both levels.
      - passes on runs p12 and t25: the shift-workload script feeds each partition by a shift map of its own and reads 0.60 mV (VDD) and 0.57 mV (VSS) on the partition and 0.51% (VDD) and 0.55% (VSS) at the top at 1.25 times, against 3%
+   * - R26
+     - The partition's abstract has 48 supply pins a net. Sign-off's lvs at
+       the top traces each pin of a hardened block as a terminal of all the
+       block's metal that it joins, once for each of the four instances, so
+       the whole top sign-off outgrew the machine on t20 and t25 and lvs
+       alone reached 49.0 GB.
+     - high
+     - One supply pin a net, holding the same strap pieces; the strap metal
+       and the top's vias stay. The top's shapes over each partition go no
+       lower than M6, the plates of its supply vias on the partition's pins.
+     - Sign-off's lvs alone against the pin count on t25's layout, the
+       over-partitions check and its bad case, the top's whole recorded
+       sign-off.
+     - passes on runs p13 and t27: with one pin a net the top's lvs alone
+       peaked at 9.4 GB and passed (13 pins: stopped at 42 GiB; 48: 49.0 GB),
+       and the top's whole sign-off ran on the machine at four threads; the
+       top draws nothing below M6 over any partition
+   * - R27
+     - After routing, a region of the pp port registers' tree came 50 to 68
+       ps late on t23 to t25 (four leaf buffers fed from a branch that ran
+       110 um east and back). Moving registers one by one onto far leaves
+       cured their clocks but gave those leaves 71.1 ps of clock slew at TT
+       (limit 60), and the output setup still missed by 5.7 ps.
+     - high
+     - A late or early leaf moves whole onto another leaf buffer's parent
+       net within 30 um, and single registers move only within 25 um; the
+       port registers are clocked 10 ps late, the middle of their window.
+     - Sign-off's slack and clocks checks on the rebuilt top.
+     - partly on run t27: no register moved alone, the pp stream's output
+       setup passes at SS (+5.4 ps at the gate) and t25's 73 slew misses at
+       the port registers are gone; but the route step also moved 24 leaves
+       whose registers lay inside their window, and sign-off found 96 pp
+       port registers up to 61.0 ps from the mean (limit 37) and 61 of them
+       at 60.1 to 63.0 ps of clock slew at TT (open, listed)
+   * - R28
+     - The route step's repair read the top's setup 60 ps worse than the
+       one-corner gate (t25), because its constraints carried port budgets
+       from the placement's clock arrivals and, with both corners in one
+       session, counted them from a derated reference register. Corrected
+       for the derate, the shared tree of that register and some port
+       registers still gave those paths credit that sign-off does not (64.6
+       ps at in_ready on t26).
+     - high
+     - The route step reads the constraints again after extraction, the
+       budgets are corrected by the reference register's distance from the
+       mean, and a routed repair stage times one corner a session with the
+       budgets as numbers: setup at SS, then hold at FF to 12 ps.
+     - The flow's gate and sign-off's slack on the rebuilt top.
+     - passes on run t27 for the functional mode: the flow's gate reads +5.4
+       ps setup and +12.2 ps hold, and sign-off's func slack passes at SS, TT
+       and FF. Capture mode's test budgets at the ports are not in the
+       flow's constraints, and sign-off found hold there 5.4 ps short at FF
+       (open, listed)
+   * - R29
+     - Top B's shift slot came 110.6 ps early at SS on t25 (limit 83.3 ps):
+       its tree is about 87 ps shallower than a partition's top branch and
+       inner tree together; top A's 68.5 ps.
+     - medium
+     - Buffers on the delay line's slot input of top A's and top B's bypass
+       multiplexers (57 and 105 ps at SS), which capture and the functional
+       clock do not pass; make signoff runs the top's sign-off only with
+       the taps of the rebuilt layout.
+     - The stagger script at SS, TT and FF on the rebuilt top.
+     - passes on run t27: every slot within 32.4 ps of its place at SS, TT
+       and FF (top A +6.6, +18.4 and +17.1 ps; top B +19.0, +14.7 and +18.3
+       ps), high times 50.2% to 50.9%; taps 12/0, 32/5 and 56/0 generated
+       from t27
