@@ -27,8 +27,8 @@ GDS             ``columbine_hb`` with the four partitions       the final GDS of
 netlist         routed netlists of both levels with scan. The   the final netlists           built, 6,246 scan flops in the
                 top instantiates ``hb_partition`` as a module                                 partition
 abstract        ``hb_partition`` LEF: pins, every layer from    the routed partition with    built, equal to the layout (481
-                M1 to M6 blocked, the M6 supply straps cut      its supply pins              pins, 37 straps of each rail)
-                into pieces in 48 pins of each net
+                M1 to M6 blocked, the M6 supply straps cut      its supply pins              pins, 37 straps of each rail);
+                into pieces, all pieces of a net in one pin                                  not yet built from p13
 timing          ``hb_partition`` Liberty for func, shift and    the routed partition and     built, checked in func and shift
                 capture at SS, TT and FF                        its SPEF (estimate)          (4.3 ps), fails in capture
 parasitics      one SPEF of each level                          the flow's extraction        built
@@ -94,7 +94,24 @@ rules for ``scan_en`` from the Columbine-HB interface.
 
 The constraints of shift mode set the stagger tap by case analysis to the
 value that the loop locks to at each corner. Use them as delivered, because
-the staggered clocks are not defined without that value.
+the staggered clocks are not defined without that value. The taps are a
+product of the routed layout, measured by the project's stagger script and
+written into the constraints (``make shift-taps``); ``make signoff`` refuses
+to sign the top off with taps that are not the rebuilt layout's. On run
+t27 the loop locks at coarse 12, fine 0 at SS, 32 and 5 at TT, and 56 and 0
+at FF, and every group's slot lies within 33 ps of its sixth of the period
+(83.3 ps allowed) at all three corners.
+
+Sign-off of the block
+~~~~~~~~~~~~~~~~~~~~~
+
+The block's whole sign-off (``signoff run signoff/columbine_hb.toml``) runs
+at four threads (``TOP_SIGNOFF_THREADS``). On run t27 it took 2 hours 45
+minutes; its memory group, page cache included, held at most 25.7 GB and
+its largest process 14.9 GB, and its lvs check alone, which traces the
+merged GDS, took 9.4 GB at two threads. With the earlier
+abstract of 48 supply pins a net per partition the same run outgrew a 48 GB
+machine.
 
 Connecting the block
 --------------------
@@ -144,6 +161,17 @@ hold ``scan_clk`` low. For test you connect the 32 chains (``scan_in[31:0]``
 and ``scan_out[31:0]``) to your test access. The chains are balanced within
 5%, at an estimated 1,440 flops each, so one load takes about 1,440 x 5 ns =
 7.2 us.
+
+Supply pins of the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has one supply pin of each net, ``VDD`` and ``VSS``, made of
+its M6 strap pieces: 33 straps of each net, cut at the top's M7 straps into
+990 pieces. The block joins each piece from its M7 straps by V6 via arrays,
+and draws nothing below M6 over a partition. You never connect to the
+partitions yourself: they are inside the block, and its supply comes only
+from the bumps. One pin a net keeps the block's sign-off within a 48 GB
+machine (the Runs document, section Partition pins and sign-off memory).
 
 Supply and bumps
 ~~~~~~~~~~~~~~~~
