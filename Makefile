@@ -136,11 +136,12 @@ doc-images: $(PARTITION_BUILD)/final/$(PARTITION).gds $(TOP_BUILD)/final/$(TOP).
 	cp build/doc/$(TOP).png doc/images/$(TOP).png
 
 # Threads of the top's whole sign-off. Its lvs check traces the merged GDS
-# in sign-off's own process, which reached 35 GB on run t20 with that check
-# alone (and was stopped there by the machine's memory limit, with other runs
-# beside it), while each of its timing sessions takes about 2.5 GB (the sdc
-# check alone: eight sessions, 20.6 GB). Four threads keep the sessions that
-# run beside the lvs check within the machine's 47 GB.
+# in sign-off's own process; with the partition's 48 supply pins a net it
+# outgrew the machine (49 GB on t25), and with one pin a net it takes 9.4 GB.
+# Each timing session takes about 2.5 GB (the sdc check alone: eight
+# sessions, 20.6 GB). At four threads the whole run of t27 took 2 hours 45
+# minutes, with its memory group at most 25.7 GB and its largest process
+# 14.9 GB, within the machine's 47 GB.
 TOP_SIGNOFF_THREADS ?= 4
 
 # Whole sign-off of every level, rebuilt from the committed files, then the

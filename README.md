@@ -13,38 +13,53 @@ the clock hub with its delay-locked shift stagger).
 
 ![Columbine-HB top, routed: the band with the four partitions above and below it](doc/images/columbine_hb.png)
 
-**Status: not signed off, and release 1.0 is not made.** The partition
-gives SIGNOFF PASS in all three modes at SS and FF in a whole, recorded
-sign-off run (run p12: setup +7.2 ps, hold +13.1 ps, 90.65 mW, drop 0.41%
-on VDD and 0.39% on VSS). The top is routed on the 1.25:1 die with no router
-violation (run t25), but its whole sign-off does not fit the machine: at
-four threads with nothing else running, sign-off's own process grew to 48.1
-GB and the machine stopped it after 38 minutes, when the eleven checks that
-had reported had passed. Its lvs check alone then grew to 49.0 GB and was
-stopped too. The other checks were judged in runs of their own (`--only`),
-the stand-in that the pending list's 'tool:' rows name. Of those, slack and
-clocks miss. Setup at the pp stream's output ports misses by 5.7 ps at SS (5
-of 2,087 output ends), and hold at one scan input of the pp stream's spare
-registers by 1.1 ps (SS) to 3.9 ps (FF) in every mode. The clock slew at 73
-stream port registers reaches 71.1 ps at TT against 60 ps; the route step had
-moved them onto leaves near the mean arrival. Every register-to-register
-setup path meets, the lockup latch paths that missed by 31.1 ps on t20
-among them. The top drops 1.42% on VDD and 1.22% on VSS, within its 1.9%.
-The project's stagger measurement puts top B's shift slot 110.6 ps early at
-SS on t25, against 83.3 ps allowed.
+**Status: not signed off, and release 1.0 is not made.** The partition gives
+SIGNOFF PASS in all three modes at SS and FF in a whole, recorded sign-off
+run (run p13, p12's layout with one supply pin a net: setup +7.2 ps, hold
++13.1 ps, 90.65 mW, drop 0.41% on VDD and 0.39% on VSS). The top (run t27)
+now goes through its whole sign-off on this machine, recorded, at four
+threads in at most 25.7 GB (its largest process 14.9 GB) of memory: it gives
+SIGNOFF FAIL, with 26 checks passed (lvs, drc, routing, power, ir, mutants
+and goals among them) and three failing: slack (hold in capture mode at one
+input port), clocks (port skew and slew) and electrical (one port without a
+buffer), each listed below. Their pending rows were written after the run,
+and no run with them was made. Every setup path meets in every mode at SS,
+TT and FF, the pp stream's output ports and the lockup latch paths among
+them, and hold meets in func and shift. The top drops 1.24% on VDD and 1.21%
+on VSS against 1.9%. The project's stagger measurement puts every shift slot
+within 32.4 ps of its place at SS, TT and FF (83.3 ps allowed).
 
-Figures come from runs p12 and t25 and their sign-off runs. Run p12 was
-made from the files of commit 06a5a01 and run t25 from those of commit
-56a4401. Sign-off of p12 read the files of 06a5a01. Sign-off of t25 read
-those of commit c7e67b2, which adds the stagger taps generated from t25, the
-four-thread setting, the records and the pending rows; its later runs of
-their own read the pending rows of the later commits. A clean checkout of c7e67b2, built as CI builds it with an
-empty HOME, gave the same flow gates as p12 and t25 (partition setup +9.7 ps
-and hold +14.2 ps, top setup -7.4 ps and hold -3.4 ps, both listed) and
-passed in 38 minutes, beside a sign-off run. The top's bench, coverage and
-mutant figures come from sign-off on t25, whose RTL is that of commit
-f5cbc51. The runs are described in the document Runs, and the top's grid
-and its drop in Top power grid, both in the runs folder.
+What moved since t25 (the document Runs, sections Partition pins and
+sign-off memory, The flow's port budgets and the routed repair, and Sign-off
+of t27):
+
+- The partition's abstract has one supply pin a net in place of 48. Sign-off
+  traces each pin of a hardened block as a terminal of all the block's metal
+  that it joins, once for each instance; with one pin the top's lvs alone
+  peaked at 9.4 GB and passed, with 13 it outgrew 42 GiB and with 48 it
+  reached 49 GB. The price is the current model: sign-off now feeds each
+  partition's current through one pin, and the current that the top's vias
+  pass over a partition, by region, differs from the partition's own map by
+  up to 16.5 points (up to 10.0 with 48 pins). The top's drop is therefore
+  an estimate under sign-off's model of a pin, not under the partition's
+  layout (Top power grid, section One supply pin a net).
+- The flow counts the port budgets as sign-off does, and a routed repair
+  stage times one corner a session; the pp stream's port registers move by
+  whole leaves (which gave the port skew miss below), and the top groups'
+  shift slots are balanced with buffers.
+
+Figures come from runs p13 and t27 and their sign-off runs. Both runs were
+made from the files of commit d89f836. Sign-off of p13 read those files;
+sign-off of t27 read those of commit 3baa21d, which adds the shift taps
+generated from t27, and whose pending list then held only the flat timing
+row; the rows for t27's sign-off misses were written after that run. A
+clean checkout of f002b7b, whose flow is t27's (later commits change the
+records, the pending list and the tools' notes only), built as CI builds it
+with an empty HOME, passed in 54 minutes, and its flow gates equal p13's and
+t27's (partition +9.7 and +14.2 ps, top +5.4 and +12.2 ps). The top's bench,
+coverage and mutant figures come from sign-off on t27, whose RTL is that of
+commit f5cbc51. The runs are described in the document Runs, and the top's
+grid and its drop in Top power grid, both in the runs folder.
 
 Memory power is counted once since this release of the figures: sign-off
 adds nothing to a partition's memories, whose Liberty power already exceeds
@@ -60,23 +75,23 @@ for the export read pointer's -22.3 ps on run t19).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 740.7 ps at SS, every mode | partition +7.2 ps (sign-off, all modes, SS and FF); top: every register path met in every mode at SS and FF, the output ports miss by 5.7 ps in func at SS at 5 of 2,087 ends (pp stream) | p12, t25 |
-| Hold | every mode, SS and FF | partition +13.1 ps; top misses by 1.1 ps (SS) to 3.9 ps (FF) in every mode at one scan input of the pp stream's spare registers (1 to 4 ends) | p12, t25 |
+| Clock, setup | 740.7 ps at SS, every mode | partition +7.2 ps; top: every path met in every mode at SS, TT and FF, worst +4.1 ps (sign-off, every mode and corner) | p13, t27 (sign-off) |
+| Hold | every mode, SS and FF | partition +13.1 ps; top: func and shift met; capture misses by 5.4 ps at FF (7 ends) and 0.5 ps at TT (1 end), from ``in_data[640]`` to its port register | p13, t27 (sign-off) |
 | Latency | at most 16 cycles | 13 cycles on both streams | bench `workload` |
 | Pass | at most 144 cycles | 140 cycles | bench `workload` |
-| Partition utilisation | 66% | 66.0% | p12 |
-| Outline | about 1.25:1, channels at most 10 um | 337.554 x 270.0 um, 1.250:1, channels 4.008 um; die 91,140 um2 (goal 92,500), partition 15,173 um2 (goal 15,400) | t25, p12 |
-| SLVT | at most 28% of cells | 0% at both levels | check-slvt on t25, p12 |
-| Hold buffers | under 7% of cell area, all levels together | 4.11% over all levels | check-hold on t25, p12 |
-| Scan chains | within 5%, no group over 25% | partition 6 x 1,041; top 32 chains within 0.78%, groups 13.7% (each partition), 22.2% (top A), 22.9% (top B), 24 lockup latches | check-chains on t25 |
-| Stagger slots | k T/6 within 83.3 ps, high time 45 to 55% | at SS top B's slot 110.6 ps early (missed); TT and FF met; high times 49.8 to 50.7%; taps 11/2, 32/4, 56/0 | stagger script on t25 |
-| Static IR, partition | 0.5% | 0.41% (VDD), 0.39% (VSS) | p12 |
-| Static IR, top | 1.9% | 1.42% (VDD), 1.22% (VSS), with each partition at 90.65 mW; with the partition's 0.41% and 0.39%, 1.83% and 1.61% against 2.4% | t25 (`--only`) |
-| Shift-workload IR | 3% at 1.25 x, both levels | top 0.55% (VSS), 0.51% (VDD); partition 0.60 mV (VDD), 0.57 mV (VSS) at 1.0 x | shift IR script on t25, p12 |
-| Power | about 91 mW a partition | 90.65 mW a partition (workload, TT) | p12 |
-| Cells | about 70,000 a partition, 30,000 top | partition 39,597 synthesized, 49,070 routed; top 84,997 routed | p12, t25 |
-| Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 20/20; partition 30/30 and 19/20 | sign-off of t25 (`--only`) and of p12 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off of t25, p12 |
+| Partition utilisation | 66% | 66.0% | p13 |
+| Outline | about 1.25:1, channels at most 10 um | 337.554 x 270.0 um, 1.250:1, channels 4.008 um; die 91,140 um2 (goal 92,500), partition 15,173 um2 (goal 15,400) | t27, p13 |
+| SLVT | at most 28% of cells | 0% at both levels | check-slvt on t27, p13 |
+| Hold buffers | under 7% of cell area, all levels together | 5.59% over all levels | check-hold on t27, p13 |
+| Scan chains | within 5%, no group over 25% | partition 6 x 1,041; top 32 chains within 0.78%, groups 13.7% (each partition), 22.2% (top A), 22.9% (top B), 24 lockup latches | check-chains on t27 |
+| Stagger slots | k T/6 within 83.3 ps, high time 45 to 55% | within 32.4 ps at SS, TT and FF (top A +6.6, top B +19.0 ps at SS); high times 50.2 to 50.9%; taps 12/0, 32/5, 56/0 | stagger script on t27 |
+| Static IR, partition | 0.5% | 0.41% (VDD), 0.39% (VSS) | p13 |
+| Static IR, top | 1.9% | 1.24% on VDD and 1.21% on VSS, with each partition at 90.65 mW; with the partition's 0.41% and 0.39%, 1.65% and 1.60% against 2.4% | t27 |
+| Shift-workload IR | 3% at 1.25 x, both levels | top 0.47% (VDD), 0.63% (VSS); partition 0.60 mV (VDD), 0.57 mV (VSS) at 1.0 x | shift IR script on t27, p13 |
+| Power | about 91 mW a partition | 90.65 mW a partition (workload, TT); top 457.0 mW (workload, TT) | p13, t27 |
+| Cells | about 70,000 a partition, 30,000 top | partition 39,597 synthesized, 49,070 routed; top 94,771 routed | p13, t27 |
+| Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 20/20; partition 30/30 and 19/20 | sign-off of t27 and of p13 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off of t27, p13 |
 
 `LANES` is 2, the top of its range, because the partition synthesizes to
 about 40,000 cells against the estimated 70,000. No logic was added to reach
@@ -84,10 +99,11 @@ the estimate. Figures that rest on the SRAM models are estimates, because
 the macros have typical views only.
 
 The top's port budgets count from the mean clock arrival at its registers.
-Sign-off's constraints and the flow's gate add that mean as a number in each
-corner's session. The flow's own stages, which time two corners at once,
-count from the register nearest the mean (Runs, section Clock arrivals on
-t16).
+Sign-off's constraints, the flow's gate and its routed repair stage add that
+mean as a number in each corner's session. The flow's other stages time two
+corners at once, count from the register nearest the mean, and correct the
+budgets by that register's distance from the mean (Runs, section The
+flow's port budgets and the routed repair).
 
 ## What is closed and what is open
 
@@ -98,79 +114,84 @@ Closed:
   mutant checks pass at both levels.
 - The partition, from RTL to GDS on its 166.752 x 90.99 um outline with its
   memories on the port edge, with SIGNOFF PASS in all three modes at SS and
-  FF in a whole run (p12, recorded with sign-off's figures in the runs
-  folder). Its scan chains start at the free flop nearest each scan input.
-- The partition's supply pins, 48 a net, made by its own flow from its own
-  current map, so that the layout, GDS, LEF, netlist and views agree.
-- At the top on t25: every register-to-register path in every mode at SS
-  and FF, the lockup latch paths into the partitions' scan inputs among them
-  (+59.6 ps at the flow's gate, -35.2 ps on t20), and the top's IR (1.42%
-  VDD, 1.22% VSS). Sign-off's lock, size, structure, design, grid,
-  crossings, equiv, placement, coverage, bench and rtl checks pass in the
-  whole run that was stopped, and its macros, gatesim, parasitics,
-  electrical, corners, power, mutants, ir, exceptions, constrained, sdc,
-  levels, routing, drc and goals checks (latency 13 cycles, pass 140
-  cycles, die 91,140 um2) in runs of their own.
-- The shift taps generated from the layout (t25), the flow's gate counting
-  the port budgets as sign-off does, the chains, SLVT, hold-buffer share and
-  shift-workload IR (0.51% VDD, 0.55% VSS at the top at 1.25 times).
+  FF in a whole recorded run (p13), with one supply pin a net over its 990
+  strap pieces.
+- The top's whole sign-off on this machine (t27, four threads, 2 hours 45
+  minutes, its memory group at most 25.7 GB and its largest process 14.9
+  GB), with lvs passing at the top for the first time since t19, and its
+  figures recorded in runs/signoff.csv.
+- At the top on t27: every functional path in every mode and corner, the
+  pp stream's output ports (5.7 ps short on t25) and the scan input of the
+  pp spare registers (3.9 ps short on t25) among them; the shift slots of
+  both top groups (top B 110.6 ps early on t25); the flow's gate (+5.4 ps
+  setup, +12.2 ps hold); SLVT, hold-buffer share, chains,
+  shift-workload IR, equivalence of both levels' netlists with their RTL,
+  the shift simulations through the chains of both levels, and the
+  floorplan and scan targets.
 
-Open (each of sign-off's misses, and each miss of the flow's gate and of
-flat timing, stands in sign-off's pending list with its figure and cause):
+Open (each of sign-off's misses, and each miss of flat timing, stands in
+sign-off's pending list with its figure and cause):
 
-- Top setup at the pp stream's output ports in func at SS: -5.7 ps at
-  ``pp_data[1000]``, 5 of 2,087 output ends (flat timing -5.4 ps at 8 ends,
-  the flow's gate -7.4 ps). After routing, a region of the stream port
-  registers' tree came 50 to 68 ps after the mean; the route step moves 53 of
-  them onto leaves near the mean, and their paths to the pins keep seven
-  buffers. Runs t23 and t24 read -68.3 and -18.0 ps there.
-- Top hold at one scan input of the pp stream's spare registers, from
-  ``u_output.u_pp_port.stage_data[728]`` to ``u_spare/q[222]``: -1.1 ps at
-  SS, -1.4 ps at TT and -3.9 ps at FF in every mode (1 to 4 ends). The
-  route step's last repair undid the round that mended it, because that
-  round lost setup by the repair's own reading with both corners in one
-  session.
-- The top's shift stagger at SS: top B's slot lies 110.6 ps before 4T/6,
-  against 83.3 ps; 87.7 ps of it is top B's tree, whose insertion came out
-  about 87 ps shorter than the partitions'. TT and FF meet. This is the
-  project's own check (the stagger script), not one of sign-off's.
-- Top clock slew at 73 stream port registers: 71.1 ps at TT against 60 ps
-  in every mode (``u_output.u_pp_port.u_port/q[854]`` the worst). The route
-  step moved these registers onto leaves near the mean arrival up to 46 um
-  away, which cured their late clocks (the output setup above) but gave
-  them long clock wires.
-- The top's whole sign-off does not fit the machine: at four threads with
-  nothing else running, sign-off's own process grew to 48.1 GB and was
-  stopped after 38 minutes, and its lvs check alone grew to 49.0 GB and was
-  stopped after 30 (see Runs, section Sign-off memory). Two 'tool:' rows
-  say so. The other checks were judged in runs of their own; lvs has no
-  sign-off verdict at the top, and the flow's gate (every signal net routed,
-  no router violation, no supply pin off its net) stands in for it. Goals
-  passes in a run with the bench and placement checks whose figures it
-  reads, and routing and drc pass in a run of their own (the deck on 191 of
-  the die's 952 windows); record was not run.
-- Release 1.0: `make signoff` from a clean checkout and sign-off's
-  `--release` were not run, because the top is not signed off.
+- Top hold in capture mode: -5.4 ps at FF (7 ends) and -0.5 ps at TT (1
+  end), from ``in_data[640]`` to its port register. The flow's constraints
+  leave out the ports' test budgets of capture mode; a third routed repair
+  session with capture mode's own constraints mended it on t27's layout
+  (-4.9 to +12.0 ps) but was tried only together with the port buffer
+  below and was taken back with it.
+- Top electrical check, port buffers: the ``pp_ready`` port meets an OA21
+  of its ready tree with no buffer between; the repair after global routing
+  put it there. A buffer added on the routed layout cost the ready tree 20
+  ps that the last repair could not win back (-16.0 ps), and keeping every
+  port net from the repairs after placement left the detailed route with 98
+  violations (runs t28 and t29).
+- Flat timing (the project's own check): -1.1 ps at SS at 4 ends inside
+  u_part2 and u_part0, on the partition's own path from its check stage 8
+  to ``chk_flag``, which the partition alone meets by +7.2 ps in its own
+  sign-off; every path across the partitions' edges meets.
+- Top clock port skew: 90 pp stream port registers at SS (96 at TT and FF)
+  up to 61.0 ps after the mean arrival (limit 37.0 ps). The route step moved
+  24 leaves of port registers whole onto other parent nets although all
+  their registers lay inside their window; one of them, expected 1.0 ps from its target, came
+  51 ps after it once routed. Limited to leaves with a register outside
+  its window, the move on run t30 left the routed repair stage at -8.7 ps
+  setup at SS, and that change was not kept (Runs, section Sign-off of t27,
+  and the tries after it).
+- Top clock slew at 96 register clock pins, up to 70.4 ps at TT against 60
+  ps in every mode: the six lockup latches of u_part1 (70.4 ps), 29
+  registers of the stagger loop on the delay line's root net, which the tree
+  leaves as drawn (63 to 69 ps), and 61 pp stream port registers (60.1 to
+  63.0 ps).
+- A weakness of the routed repair stage: its fast corner's session mends
+  hold without seeing setup at SS. On t27 it had nothing to mend; on run
+  t30 it delayed a ready path that was critical at SS, and the gate read
+  -151.0 ps there. The gate after the stage is what shows it.
+- Release 1.0: `make signoff` from a clean checkout, sign-off's `--release`
+  and `make handoff` were not run; they are the next working day's first
+  job, on this commit's files.
 
 ## Building and testing
 
 `make test` is the test command. It runs what CI runs, in two halves side
 by side: sign-off's lock, design, bench, coverage and mutant checks at both
 levels with the project's own simulations, and the flow at full size
-(both levels through detailed routing, and the top's GDS) with the flow
-gate of each level, the early sign-off of each level's constraints, the
-floorplan and scan target checks, the SLVT, hold-buffer and chain checks,
-the shift simulation through the partition's chains and the equivalence of
-each level's last netlist with its RTL. `.ci/run` installs the Debian
-packages it needs and calls it. A run takes 35 to 60 minutes on this
-machine (38 minutes for a clean checkout of c7e67b2).
+(both levels through detailed routing and the routed repair stage, and the
+top's GDS) with the flow gate of each level, the early sign-off of each
+level's constraints, the floorplan and scan target checks and the bad
+inputs of the project's checks, the SLVT, hold-buffer and chain checks, the
+shift simulation through the partition's chains and the equivalence of each
+level's last netlist with its RTL. `.ci/run` installs the Debian packages
+it needs and calls it. A run takes 35 to 60 minutes on this machine (54
+minutes for a clean checkout of f002b7b).
 
 `make signoff` rebuilds every level and runs the whole sign-off and the
-project's own scripts. It runs outside CI. The top's sign-off takes four
-threads (`TOP_SIGNOFF_THREADS`), and on this machine it does not complete
-(see the status above). `make handoff` builds the views
-for chip integration into `build/handoff` (the integration notes list them).
-Other targets are listed by `make help`.
+project's own scripts, the check of the top's shapes over the partitions
+among them. It runs outside CI. The top's sign-off takes four threads
+(`TOP_SIGNOFF_THREADS`); on run t27 it took 2 hours 45 minutes, with its
+memory group at most 25.7 GB and its largest process 14.9 GB. It runs only
+once the committed shift taps are found to be those of the rebuilt layout
+(`make shift-taps` writes them). `make handoff` builds the views for chip
+integration into `build/handoff` (the integration notes list them). Other
+targets are listed by `make help`.
 
 The build needs these tools on the machine:
 
