@@ -28,7 +28,7 @@ netlist         routed netlists of both levels with scan. The   the final netlis
                 top instantiates ``hb_partition`` as a module                                 partition
 abstract        ``hb_partition`` LEF: pins, every layer from    the routed partition with    built, equal to the layout (481
                 M1 to M6 blocked, the M6 supply straps cut      its supply pins              pins, 37 straps of each rail);
-                into pieces, all pieces of a net in one pin                                  not yet built from p13
+                into pieces, all pieces of a net in one pin                                  on p13: 481 pins, 33 straps
 timing          ``hb_partition`` Liberty for func, shift and    the routed partition and     built, checked in func and shift
                 capture at SS, TT and FF                        its SPEF (estimate)          (4.3 ps), fails in capture
 parasitics      one SPEF of each level                          the flow's extraction        built
