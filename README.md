@@ -22,8 +22,9 @@ threads in at most 25.7 GB (its largest process 14.9 GB) of memory: it gives
 SIGNOFF FAIL, with 26 checks passed (lvs, drc, routing, power, ir, mutants
 and goals among them) and three failing: slack (hold in capture mode at one
 input port), clocks (port skew and slew) and electrical (one port without a
-buffer), each listed below. Their pending rows were written after the run,
-and no run with them was made. Every setup path meets in every mode at SS,
+buffer), each listed below. Their pending rows were written after the run;
+with them, slack and electrical read OPEN in a run of their own, and clocks
+was not run again. Every setup path meets in every mode at SS,
 TT and FF, the pp stream's output ports and the lockup latch paths among
 them, and hold meets in func and shift. The top drops 1.24% on VDD and 1.21%
 on VSS against 1.9%. The project's stagger measurement puts every shift slot
