@@ -53,11 +53,12 @@ Figures come from runs p13 and t27 and their sign-off runs. Both runs were
 made from the files of commit d89f836. Sign-off of p13 read those files;
 sign-off of t27 read those of commit 3baa21d, which adds the shift taps
 generated from t27, and whose pending list then held only the flat timing
-row; the rows for t27's sign-off misses were written after that run. A
-clean checkout of f002b7b, whose flow is t27's (later commits change the
-records, the pending list and the tools' notes only), built as CI builds it
-with an empty HOME, passed in 54 minutes, and its flow gates equal p13's and
-t27's (partition +9.7 and +14.2 ps, top +5.4 and +12.2 ps). The top's bench,
+row; the rows for t27's sign-off misses were written after that run. Clean
+checkouts of f002b7b and of a8450a8, whose flow is t27's (the commits after
+3baa21d change the records, the pending list and the notes only), built as
+CI builds them with an empty HOME, passed in 54 and 55 minutes, and their
+flow gates equal p13's and t27's (partition +9.7 and +14.2 ps, top +5.4 and
++12.2 ps). The top's bench,
 coverage and mutant figures come from sign-off on t27, whose RTL is that of
 commit f5cbc51. The runs are described in the document Runs, and the top's
 grid and its drop in Top power grid, both in the runs folder.
@@ -181,8 +182,8 @@ level's constraints, the floorplan and scan target checks and the bad
 inputs of the project's checks, the SLVT, hold-buffer and chain checks, the
 shift simulation through the partition's chains and the equivalence of each
 level's last netlist with its RTL. `.ci/run` installs the Debian packages
-it needs and calls it. A run takes 35 to 60 minutes on this machine (54
-minutes for a clean checkout of f002b7b).
+it needs and calls it. A run takes 35 to 60 minutes on this machine (55
+minutes for a clean checkout of a8450a8).
 
 `make signoff` rebuilds every level and runs the whole sign-off and the
 project's own scripts, the check of the top's shapes over the partitions
