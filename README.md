@@ -54,9 +54,9 @@ made from the files of commit d89f836. Sign-off of p13 read those files;
 sign-off of t27 read those of commit 3baa21d, which adds the shift taps
 generated from t27, and whose pending list then held only the flat timing
 row; the rows for t27's sign-off misses were written after that run. Clean
-checkouts of f002b7b and of a8450a8, whose flow is t27's (later commits
-tried flow changes and took them back, and added a check of the top's
-shapes over the partitions, records and notes), built as
+checkouts of f002b7b and of a8450a8, whose flow files equal those of
+3baa21d (later commits tried flow changes and took them back, and changed
+records and notes), built as
 CI builds them with an empty HOME, passed in 54 and 55 minutes, and their
 flow gates equal p13's and t27's (partition +9.7 and +14.2 ps, top +5.4 and
 +12.2 ps). The top's bench,
