@@ -20,25 +20,30 @@ each view is checked against the layout that it comes from before you
 receive it.
 
 ==============  ==============================================  ===========================  ==================================
-View            Contents                                        Rests on                     Status on runs p7 and t16
+View            Contents                                        Rests on                     Status on release run R1
 ==============  ==============================================  ===========================  ==================================
-GDS             ``columbine_hb`` with the four partitions       the final GDS of both        built, the merged partition equal
-                merged, and ``hb_partition`` alone              levels                       to its own GDS
-netlist         routed netlists of both levels with scan. The   the final netlists           built, 6,246 scan flops in the
-                top instantiates ``hb_partition`` as a module                                 partition
-abstract        ``hb_partition`` LEF: pins, every layer from    the routed partition with    built, equal to the layout (481
-                M1 to M6 blocked, the M6 supply straps cut      its supply pins              pins, 37 straps of each rail);
-                into pieces, all pieces of a net in one pin                                  on p13: 481 pins, 33 straps
-timing          ``hb_partition`` Liberty for func, shift and    the routed partition and     built, checked in func and shift
-                capture at SS, TT and FF                        its SPEF (estimate)          (4.3 ps), fails in capture
+GDS             ``columbine_hb`` with the four partitions       the final GDS of both        built; the merged partition is
+                merged, and ``hb_partition`` alone              levels                       its own GDS (188 cells, the same
+                                                                                             shapes)
+netlist         routed netlists of both levels with scan. The   the final netlists           built; 4 instances of
+                top instantiates ``hb_partition`` as a module                                 ``hb_partition``, 6,246 scan flops
+abstract        ``hb_partition`` LEF: pins, every layer from    the routed partition with    built, equal to the layout: 481
+                M1 to M6 blocked, the M6 supply straps cut      its supply pins              pins, each net's 990 M6 pieces in
+                into pieces, all pieces of a net in one pin                                  one pin, joining into 33 straps
+timing          ``hb_partition`` Liberty for func, shift and    the routed partition and     built, nine views, each within
+                capture at SS, TT and FF                        its SPEF (estimate)          4.0 ps of flat timing
 parasitics      one SPEF of each level                          the flow's extraction        built
 constraints     SDC of the three modes at both levels, and      the sign-off constraints     built
                 the tester's rules
-IR reports      static drop of each rail for the integrate      sign-off's IR and the        not yet built on t16; the
-                and shift workloads, with the worst points      shift IR script              figures are in the README
-stagger report  slot, edge and high time of each shift group    the stagger script on the    not yet built on t16; the
-                at SS and FF                                    routed top                   script met every slot there
+IR reports      static drop of each rail for the integrate      sign-off's IR and the        built; figures under Supply
+                and shift workloads, with the worst points      shift IR script              drop below
+stagger report  slot, edge and high time of each shift group    the stagger script on the    built; every slot within 28.6 ps
+                at SS and FF                                    routed top                   at SS and 22.2 ps at FF
 ==============  ==============================================  ===========================  ==================================
+
+The timing views are written for each mode and corner, nine files named
+``hb_partition_MODE_CORNER.lib`` (MODE func, shift or capture; CORNER slow,
+typical or fast). Take the view of the mode and corner that you time.
 
 The SRAM macros have typical views only, so every timing figure through a
 macro and every power and IR figure is an estimate. The kit has no layout
@@ -67,14 +72,15 @@ and both routed levels are timed flat with their own parasitics, in the
 same mode and corner. At every top register that launches into a partition
 or captures from one, the setup and hold slack of the two must agree within
 5 ps, which keeps an error of the view inside the 8 ps hold uncertainty. On
-runs p7 and t16 the largest difference was 4.3 ps, in all three modes.
+release run R1 the largest difference was 4.0 ps, in all three modes at SS,
+TT and FF.
 
 At a top port that drives a partition directly, such as ``scan_en`` in
 capture, the two reads launch from different registers. The port's budget
 counts from the register nearest the mean arrival, and the flat read counts
 the partitions' registers into that mean while the read with the view does
-not. The check takes that launch shift out and names it in its report (14.7
-ps at SS on p7 and t16). Note that your own timer will pick its reference in
+not. The check takes that launch shift out and names it in its report (14.0
+ps at SS on R1). Note that your own timer will pick its reference in
 the same way as the read with the view.
 
 Constraints
@@ -92,26 +98,93 @@ from the register nearest the mean instead.
 ``tester_rules.rst`` holds the test modes, the stagger calibration and the
 rules for ``scan_en`` from the Columbine-HB interface.
 
+Every port budget counts from the mean clock arrival at the block's own
+registers: the mean, over all the top's registers that the clock reaches,
+of each register's arrival midway between its early and late value, taken
+at the corner that is timed. In shift mode the two top groups' scan ports
+count from the mean of their own group clock. You therefore time the
+block's ports against that mean, not against the block's clock pin.
+
 The constraints of shift mode set the stagger tap by case analysis to the
 value that the loop locks to at each corner. Use them as delivered, because
 the staggered clocks are not defined without that value. The taps are a
 product of the routed layout, measured by the project's stagger script and
 written into the constraints (``make shift-taps``); ``make signoff`` refuses
-to sign the top off with taps that are not the rebuilt layout's. On run
-t27 the loop locks at coarse 12, fine 0 at SS, 32 and 5 at TT, and 56 and 0
-at FF, and every group's slot lies within 33 ps of its sixth of the period
-(83.3 ps allowed) at all three corners.
+to sign the top off with taps that are not the rebuilt layout's. On release
+run R1 the loop locks at these taps, and every group's slot lies within
+32.4 ps of its sixth of the period (83.3 ps allowed) at all three corners:
+
+========  ======  ====
+Corner    Coarse  Fine
+========  ======  ====
+SS        12      0
+TT        32      5
+FF        56      0
+========  ======  ====
 
 Sign-off of the block
 ~~~~~~~~~~~~~~~~~~~~~
 
 The block's whole sign-off (``signoff run signoff/columbine_hb.toml``) runs
-at four threads (``TOP_SIGNOFF_THREADS``). On run t27 it took 2 hours 45
-minutes; its memory group, page cache included, held at most 25.7 GB and
-its largest process 14.9 GB, and its lvs check alone, which traces the
-merged GDS, took 9.4 GB at two threads. With the earlier
-abstract of 48 supply pins a net per partition the same run outgrew a 48 GB
-machine.
+at four threads (``TOP_SIGNOFF_THREADS``). On release run R1 it took 3
+hours 29 minutes, beside layout runs of later work; the memory group of the
+whole release run, page cache included, held at most 28.1 GiB and its
+largest process 14.6 GiB.
+The lvs check alone, which traces the merged GDS, took 9.4 GB at two
+threads on t25's layout. With the earlier abstract of 48 supply pins a net
+per partition the same run outgrew a 48 GB machine. Plan for a machine of
+48 GB and about three hours at four threads.
+
+Supply drop
+~~~~~~~~~~~
+
+The static drop below is measured from the bumps, at the supply pins of
+the cells, on release run R1. The integrate workload is sign-off's own run
+(457.0 mW for the block, 90.65 mW for each partition, at TT); the shift
+workload is the project's shift IR script at 1.25 times its power (134.5
+mW), the top's grid and a partition's own drop added. The hand-off's IR
+report gives the top's grid alone for shift (0.36% and 0.53%). The
+limits are the specification's: 1.9% for the block (2.4% with a
+partition's own drop), 0.5% for a partition, and 3% for shift.
+
+==========  =========  ================  ================
+Workload    Level      VDD               VSS
+==========  =========  ================  ================
+integrate   block      1.24% (8.71 mV)   1.21% (8.48 mV)
+integrate   partition  0.41% (2.88 mV)   0.39% (2.73 mV)
+shift       block      0.47% (3.26 mV)   0.63% (4.41 mV)
+==========  =========  ================  ================
+
+The block's drop is an estimate under sign-off's model of a hardened
+block's supply pin: each partition's current enters through its one pin a
+net, not through the partition's own layout. The IR reports of the
+hand-off list the worst points of each rail.
+
+Open items of the block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 hands over a block whose top is not signed off. Three of
+sign-off's checks fail on items that its pending list names; the README
+gives each with its cause and the attempts made at it. For your
+integration they mean:
+
+- Capture-mode hold misses by 5.4 ps at FF (0.5 ps at TT) from
+  ``in_data[640]`` to its port register, at 7 ends. The block relies on
+  your side holding ``in_data`` at least that long past the test clock's
+  edge in capture, on top of the interface's budget of 0.
+- The pp stream's port registers arrive up to 61.0 ps after the mean
+  clock arrival against the 37.0 ps allowed, at 90 registers at SS (96 at
+  TT and FF). Their launch is therefore later than the budget assumes: the
+  ``pp_*`` outputs still meet their 300 ps budget in sign-off at every
+  corner, and their hold from your side gains by the same amount.
+- Clock slew reaches 70.4 ps at TT against 60 ps at 96 register clock pins
+  (six lockup latches of u_part1, 29 registers of the stagger loop and 61
+  pp port registers). Their timing is met at the slower edge; the miss is
+  against the slew limit alone.
+- ``pp_ready`` enters a gate of the ready logic besides its input buffer,
+  so the port's load is that buffer and an OA21 (12.7 fF in all, with the
+  wire). Drive it as the interface's constraints do (``BUFx2``); a weaker
+  driver is outside what has been timed.
 
 Connecting the block
 --------------------
