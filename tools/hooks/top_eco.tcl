@@ -1,4 +1,4 @@
-# Columbine-HB top: timing repair on the routed layout, one corner a session
+# Columbine-HB top: setup repair on the routed layout at the slow corner
 
 # The flow's stages time the slow and the fast corner in one session, where
 # no number can stand for both corners' mean clock arrival, so the port
@@ -7,14 +7,20 @@
 # the credit for the shared part differs from path to path: on run t26 the
 # route step's repair read in_ready +40.3 ps where sign-off's way of timing
 # (one corner, the mean as a number) read -24.3 ps, 64.6 ps of shared-tree
-# credit. This stage times the routed layout in one session for each corner,
-# with the budgets as numbers, as the flow's gate and sign-off do: the slow
-# corner first, for setup, then the fast corner, for hold with the route
-# step's 12 ps to spare. Each session repairs, routes what it changed and
-# writes the layout on; the gate reads the result again.
+# credit. This stage times the routed layout at the slow corner alone, with
+# the budgets as numbers, as the flow's gate and sign-off do, repairs setup,
+# routes what it changed and writes the layout on; the gate reads the result
+# again.
 #
-# ECO_CORNER (slow or fast), ECO_LIBS, ECO_ODB, ECO_OUT, ECO_SDC, ECO_RULES,
-# ECO_DRC (the router's check afterwards)
+# Hold stays with the route step's repair, which sees setup at SS in the
+# same session. A hold repair in a session of the fast corner alone sees no
+# setup at SS, and each one tried broke it: on run t30 the gate's setup fell
+# from -8.7 to -151.0 ps, on t32 from +1.8 to -126.7 ps (three hold cells on
+# a path from pp_ready), and on t34 from -13.1 to -132.5 ps (in_data ports)
+# and then to -574.5 ps in capture mode's session (ex_ready).
+#
+# ECO_CORNER, ECO_LIBS, ECO_ODB, ECO_OUT, ECO_SDC, ECO_RULES, ECO_DRC (the
+# router's check afterwards)
 set corner $::env(ECO_CORNER)
 puts "top_eco.tcl: $::env(ECO_ODB), corner $corner"
 foreach file [concat $::env(ECO_LIBS) $::env(ECO_ODB) $::env(ECO_SDC) $::env(ECO_RULES)] {
@@ -56,11 +62,7 @@ proc eco_slack {when} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 eco_slack before
-if {$corner eq "slow"} {
-  repair_routed_timing -setup_margin 3 -skip_hold -extract_args $extract
-} else {
-  repair_routed_timing -hold_margin 12 -extract_args $extract
-}
+repair_routed_timing -setup_margin 3 -skip_hold -extract_args $extract
 
 # Fill again, and mend any marker that the repair's routing left
 filler_placement [lsort [dict keys $fillers]]

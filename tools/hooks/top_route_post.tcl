@@ -1,12 +1,8 @@
 # Columbine-HB top after detailed routing
 
-# Move port registers that the routed tree clocks far from the mean arrival
-# onto a nearby leaf, and route the changed leaves. It runs on the detailed
-# route, which is clean, since the extraction that it reads refuses shorts,
-# and before the repair, so that hold is repaired on the moved clocks: on
-# run t24, moved after the repair, they left -4.2 ps of hold at FF.
-set ::port_clocks_routed 1
-source $::env(TOP_FLOW_DIR)/port_clocks.tcl
+# The routed tree is kept as built. Moving port register leaves here, on
+# run t27, put 24 leaves whose registers were inside their window onto new
+# parents up to 51 ps late, and sign-off's port skew then failed.
 
 # Read the constraints again on the extracted layout, so that the port
 # budgets count from its clock arrivals. The stage's own constraints were
