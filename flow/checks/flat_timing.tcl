@@ -12,6 +12,16 @@ if {![file readable $sdc]} {
 file mkdir $out
 source [file join [file dirname [info script]] read_flat.tcl]
 
+# Set up the delay calculation as sign-off's, where the build names settings
+if {[info exists ::env(FLAT_SETTINGS)] && $::env(FLAT_SETTINGS) ne ""} {
+  if {![file readable $::env(FLAT_SETTINGS)]} {
+    puts "flat_timing.tcl: cannot read $::env(FLAT_SETTINGS)"
+    exit 2
+  }
+  puts "flat_timing.tcl: settings from $::env(FLAT_SETTINGS)"
+  source $::env(FLAT_SETTINGS)
+}
+
 # Refuse drivers without parasitics, but for ties and unloaded outputs
 set misses {}
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

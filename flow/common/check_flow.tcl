@@ -7,9 +7,10 @@
 # the line names.
 #
 # With GATE_CORNER (slow or fast) the session loads that corner alone and
-# judges setup at slow and hold at fast, and with GATE_SDC it reads that
+# judges setup and hold there, and with GATE_SDC it reads that
 # constraints file after the parasitics, as sign-off's sessions do, in place
-# of the stage's written constraints.
+# of the stage's written constraints. GATE_MODE names that file's mode in the
+# pending keys of modes other than the flow's own.
 set name $::env(GATE_NAME)
 set odb $::env(GATE_ODB)
 set stage [file rootname $odb]
@@ -41,6 +42,8 @@ if {$own_sdc eq ""} {
   read_constraints $stage.sdc
 } elseif {[llength $corners] == 1} {
   set ::one_corner_session 1
+  set ::env(SIGNOFF_ROLE) $corners
+  puts "check_flow: constraints $own_sdc"
 } else {
   puts "check_flow: GATE_SDC needs GATE_CORNER, since the port budgets count from one corner's clock arrival"
   exit 1
@@ -97,8 +100,9 @@ if {[file exists $::env(GATE_PENDING)]} {
   close $channel
 }
 set misses 0
+set ::mode_key [expr {[info exists ::env(GATE_MODE)] && $::env(GATE_MODE) ne "flow" ? "$::env(GATE_MODE)-" : ""}]
 proc gate {check ok text} {
-  set key "$::name-flow-$check"
+  set key "$::name-flow-$::mode_key$check"
   if {$ok} {
     puts [format "  ok       %-14s %s" $check $text]
   } elseif {$key in $::pending} {
@@ -168,7 +172,8 @@ if {$routed_stage} {
   puts "  --       routed         not judged: the layout is not routed yet"
 }
 
-# Slack: setup at the slow corner, hold at the fast one
+# Slack: setup at the slow corner and hold at the fast one, or both where
+# one corner is loaded
 proc worst_path {side} {
   set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
   if {$path eq ""} {
@@ -176,11 +181,11 @@ proc worst_path {side} {
   }
   return "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
 }
-if {"slow" in $corners} {
+if {"slow" in $corners || [llength $corners] == 1} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   gate setup [expr {$setup >= 0}] [format "worst setup slack %.1f ps (%s), %s" $setup $parasitics [worst_path max]]
 }
-if {"fast" in $corners} {
+if {"fast" in $corners || [llength $corners] == 1} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   gate hold [expr {$hold >= 0}] [format "worst hold slack %.1f ps (%s), %s" $hold $parasitics [worst_path min]]
 }

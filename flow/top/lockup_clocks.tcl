@@ -141,6 +141,24 @@ dict for {name pins} $taps {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name lockup_tap -net_name lockup_tap]
   puts "Lockup latch: [llength $pins] latches on $name through a buffer beside [$driver getName]"
+
+  # Give the latches a leaf buffer among them. On run t27 the six latches of
+  # u_part1, spread along its edge, took 70.4 ps of clock slew at TT from the
+  # buffer beside the driver, against the 60 ps allowed.
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+    set sum_x [expr {$sum_x + $px}]
+    set sum_y [expr {$sum_y + $py}]
+  }
+  set count [llength $pins]
+  set leaf [insert_buffer -buffer_cell $lockup_cell -load_pins $pins \
+    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+    -buffer_name lockup_leaf -net_name lockup_leaf]
+  [$block findInst [get_full_name $leaf]] setDoNotTouch 1
+  puts [format "Lockup latch: leaf buffer for %d latches at (%.1f, %.1f) um" $count \
+    [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
 }
 estimate_parasitics -placement
 foreach latch [$block getInsts] {

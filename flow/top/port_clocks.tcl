@@ -3,14 +3,10 @@
 # Move port registers that the tree clocked far from the mean arrival onto a
 # nearby leaf net of the same gated branch whose registers lie near the mean.
 # Sign-off holds every port register within 37 ps of the mean. The clock
-# tree step runs this on the placement estimate, which on run t19 read some
-# stream stage registers up to 34 ps earlier than the routed and extracted
-# layout did, so the route step runs it again on the extracted
-# layout (port_clocks_routed) and routes the nets it changed. The stream port
-# registers are clocked late on purpose (TOP_PORT_LATE) and get a wider window.
-set routed [expr {[info exists ::port_clocks_routed] && $::port_clocks_routed}]
-set port_window [expr {$routed ? 30.0 : 20.0}]
-set late_window [expr {$routed ? 33.0 : 32.0}]
+# tree step runs this on the placement estimate. The stream port registers
+# are clocked late on purpose (TOP_PORT_LATE) and get a wider window.
+set port_window 20.0
+set late_window 32.0
 set leaf_window 8.0
 # Registers are moved one by one only within this reach. On run t25,
 # registers moved onto leaves up to 46 um away (a second reach of 60 um)
@@ -68,21 +64,6 @@ foreach cell $port_cells {
   }
 }
 
-# Take the routed layout's wires from an extraction
-set corners [lmap scene [sta::scenes] { $scene name }]
-if {$routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) port_clocks.spef]
-  write_spef $spef
-  if {[llength $corners] == 1} {
-    read_spef $spef
-  } else {
-    foreach corner $corners {
-      read_spef -corner $corner $spef
-    }
-  }
-}
-
 # Read the clock arrivals as the port budgets count them
 if {[info commands ::clock_arrival::sinks] eq ""} {
   source $::env(SIGNOFF_SDC_HELPER)
@@ -110,10 +91,6 @@ puts [format "Clock tree: %d port registers, mean arrival of clk %.1f ps at %d r
   [dict size $port_registers] $mean [dict size $arrivals] $corner]
 
 set moved 0
-set changed {}
-if {$routed} {
-  global_route -start_incremental
-}
 
 # Move late or early leaves whole. On runs t23 to t25 a region of stream port
 # registers came 50 to 68 ps late after routing: four leaf buffers side by
@@ -201,7 +178,6 @@ dict for {leaf errors} $leaf_errors {
   $input disconnect
   $input connect $parent
   dict incr parent_added [$parent getName]
-  lappend changed $old_parent $parent
   dict set moved_leaves $leaf 1
   puts [format "Clock tree: leaf %s (%d port registers, %+.1f ps from their target) moved from %s to %s, %.1f um away, %+.1f ps expected" \
     $leaf [llength $errors] $error [$old_parent getName] [$parent getName] $distance $new_error]
@@ -247,25 +223,13 @@ dict for {name inst} $port_registers {
   $iterm disconnect
   $iterm connect $net
   dict incr added [$net getName]
-  lappend changed $own $net
   incr moved
   puts [format "Clock tree: %s moved from %s (%+.1f ps) to %s (leaf mean %+.1f ps, %.1f um away)" \
     $name [$own getName] $offset [$net getName] $leaf_offset $distance]
 }
 puts "Clock tree: $moved port registers moved to another leaf"
 
-# Route the changed leaves again from new guides
-if {$routed} {
-  foreach net [lsort -unique $changed] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  if {$moved || [dict size $moved_leaves]} {
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-      -droute_end_iter 64 -verbose 1
-  }
-} elseif {$moved || [dict size $moved_leaves]} {
+# Time the changed leaves again
+if {$moved || [dict size $moved_leaves]} {
   estimate_parasitics -placement
 }

@@ -41,7 +41,7 @@ TOP_PLACE_HOOKS := $(TOP_CONFIG) flow/top/stitch.tcl flow/top/ready.tcl flow/top
 TOP_CTS_HOOKS := $(TOP_CONFIG) flow/top/cts_pre.tcl flow/top/cts.tcl flow/top/port_clocks.tcl \
   flow/top/lockup_clocks.tcl flow/top/useful_skew.tcl flow/top/shift_balance.tcl
 TOP_GRT_HOOKS := $(TOP_CONFIG) tools/hooks/top_grt_pre.tcl
-TOP_ROUTE_HOOKS := $(TOP_CONFIG) tools/hooks/top_route_post.tcl flow/top/supply_vias.tcl flow/top/port_clocks.tcl \
+TOP_ROUTE_HOOKS := $(TOP_CONFIG) tools/hooks/top_route_post.tcl flow/top/supply_vias.tcl \
   $(TOP_SDC_FILES)
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gate-top check-top \
@@ -116,12 +116,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sum
 
 route-top: $(TOP_RESULTS)/5_route.odb
 
-# Repair on the routed layout in one session a corner, with the port budgets
-# as numbers as in sign-off: the slow corner for setup, then the fast corner
-# for hold. The two-corner sessions of the stages count the budgets from a
-# register near the mean, whose shared tree gives some port paths a credit
-# that sign-off does not (tools/hooks/top_eco.tcl). Each session routes what
-# it changed; the layout goes on to the final stage.
+# Setup repair on the routed layout at the slow corner alone, with the port
+# budgets as numbers as in sign-off. The two-corner sessions of the stages
+# count the budgets from a register near the mean, whose shared tree gives
+# some port paths a credit that sign-off does not (tools/hooks/top_eco.tcl).
+# The session routes what it changed; the layout goes on to the final stage.
 TOP_ECO_HOOKS := tools/hooks/top_eco.tcl $(TOP_SDC_FILES)
 top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
 top_eco = ECO_CORNER=$(1) ECO_LIBS="$(2)" ECO_ODB=$(abspath $(3)) ECO_OUT=$(abspath $(4)) \
@@ -132,11 +131,10 @@ top_eco = ECO_CORNER=$(1) ECO_LIBS="$(2)" ECO_ODB=$(abspath $(3)) ECO_OUT=$(absp
 $(eval $(call content_stamp,$(TOP_STAMPS)/eco.sum,$(TOP_RESULTS)/5_route.odb $(TOP_ECO_HOOKS)))
 
 $(TOP_RESULTS)/5_5_eco.odb: $(TOP_STAMPS)/eco.sum
-	@echo "routed repair, one corner a session: $(TOP)"
+	@echo "routed repair at the slow corner: $(TOP)"
 	@mkdir -p $(TOP_BUILD)/eco
-	@$(call top_eco,slow,$(TOP_SLOW_LIBS),$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_5_eco_slow.odb)
-	@$(call top_eco,fast,$(TOP_FAST_LIBS),$(TOP_RESULTS)/5_5_eco_slow.odb,$@)
-	@grep -h "^top_eco.tcl: " $(TOP_BUILD)/eco/slow.log $(TOP_BUILD)/eco/fast.log
+	@$(call top_eco,slow,$(TOP_SLOW_LIBS),$(TOP_RESULTS)/5_route.odb,$@)
+	@grep -h "^top_eco.tcl: " $(TOP_BUILD)/eco/slow.log
 
 eco-top: $(TOP_RESULTS)/5_5_eco.odb
 
@@ -160,12 +158,14 @@ final-top: $(TOP_BUILD)/final/$(TOP).gds
 
 # The flow's result: constraints, supply, routing, router violations and slack
 # The port budgets count from the mean clock arrival of one corner, so the
-# gate reads the constraints once for each corner, as sign-off does
+# gate reads the constraints once for each corner, as sign-off does, and
+# for each mode: the flow's own and sign-off's three
+TOP_GATE_MODES := flow func capture shift
 gate-top: $(TOP_RESULTS)/5_5_eco.odb
-	$(foreach corner,slow fast,GATE_NAME=$(TOP) GATE_ODB=$(abspath $<) GATE_PENDING=signoff/pending \
-	GATE_SLOW_LIBS="$(TOP_SLOW_LIBS)" GATE_FAST_LIBS="$(TOP_FAST_LIBS)" GATE_CORNER=$(corner) GATE_SDC=$(TOP_SDC) \
-	GATE_DRC=$(abspath $(TOP_BUILD)/eco/fast_drc.rpt) \
-	  $(pnr_script) flow/common/check_flow.tcl &&) true
+	$(foreach mode,$(TOP_GATE_MODES),$(foreach corner,slow fast,GATE_NAME=$(TOP) GATE_ODB=$(abspath $<) \
+	GATE_PENDING=signoff/pending GATE_SLOW_LIBS="$(TOP_SLOW_LIBS)" GATE_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	GATE_CORNER=$(corner) GATE_MODE=$(mode) GATE_SDC=flow/constraints/$(TOP)_$(mode).sdc GATE_DRC=$(abspath $(TOP_BUILD)/eco/slow_drc.rpt) \
+	  $(pnr_script) flow/common/check_flow.tcl &&)) true
 
 # Floorplan and scan targets on the placed and the routed layout, and the
 # bumps of the sign-off configuration against the layout's M9 straps
