@@ -15,7 +15,8 @@ requirements and the revised plan alone. R11 to R15 come from a review of the
 revised plan with the first pass's figures, and R16 to R20 from a review of
 the reshaped floorplan. R21 to R25 come from a review of the move of the
 partition's memories to its port edge and of how the memories' power is
-counted. R26 to R29 are faults that the runs t20 to t27 showed, each with
+counted. R26 to R29 are faults that the runs t20 to t27 showed, and R30 to
+R35 faults that t27's sign-off and the runs t31 to t38 showed, each with
 the case that failed.
 
 Each finding below has a test or run that covers it. The status column says
@@ -421,3 +422,71 @@ what has been run, on the commit that the README names.
        and FF (top A +6.6, +18.4 and +17.1 ps; top B +19.0, +14.7 and +18.3
        ps), high times 50.2% to 50.9%; taps 12/0, 32/5 and 56/0 generated
        from t27
+   * - R30
+     - The repair after global routing took the ``pp_ready`` input buffer
+       out and hung an OA21 of the ready logic on the port itself (t27);
+       sign-off's port buffer check failed.
+     - medium
+     - Placement keeps each ready port on its one input buffer and marks
+       the port net so that no later repair changes it.
+     - Sign-off's electrical check on the rebuilt top.
+     - passes on run t33 (sign-off's slack, clocks and electrical checks)
+   * - R31
+     - The route step moved port register leaves that lay inside their
+       window onto other parent nets, up to 51 ps late once routed, and
+       sign-off's port skew failed at 90 to 96 registers (t27).
+     - high
+     - The route step keeps the routed tree as built; the port clock
+       script runs only at the clock tree step.
+     - Sign-off's clocks check on the rebuilt top.
+     - passes on run t33: the stream port registers lie 2.0 ps before to
+       15.3 ps after the mean at SS, and sign-off's port skew passes
+   * - R32
+     - Clock slew up to 70.4 ps at TT against 60 ps: u_part1's six lockup
+       latches on one buffer beside an earlier net's driver, and the 29
+       stagger loop registers on the delay line's root net (t27).
+     - medium
+     - A leaf buffer among the lockup latches. A buffer of their own for
+       the loop's registers was tried and taken back, because it also
+       clocked the phase detector late (runs t36, t37).
+     - Sign-off's clocks check on the rebuilt top; the stagger script's
+       detector rule.
+     - partly: the latches pass on run t33; the loop registers are open
+       (listed)
+   * - R33
+     - A hold repair in a session of the fast corner alone sees no setup at
+       SS, and broke it on every run where it had something to mend (t30
+       -151.0 ps, t32 -126.7 ps, t34 -132.5 and -574.5 ps). Capture mode's
+       port budgets cannot stand in the flow's constraints, where the test
+       clock's mean arrival reads 1,462 ps at SS (t27).
+     - high
+     - The routed repair stage repairs setup at SS alone; hold stays with
+       the route step's two-corner repair. The flow's gate reads the
+       flow's constraints and each of sign-off's modes, setup and hold, at
+       SS and FF.
+     - The flow's gate and sign-off's slack on the rebuilt top.
+     - passes on run t38 at the gate in every mode but shift hold, where
+       the gate's timer gives no common-path credit along the delay line
+       (listed); capture hold passed in sign-off on t33
+   * - R34
+     - Flat timing read the partitions' path from check stage 8 to
+       ``chk_flag`` at -1.1 ps at SS (t27 with p13), where the partition's
+       own sign-off passes: the layout tool took the inputs of the full
+       adders that constant registers feed as switching together, which
+       sign-off's timer does not.
+     - low
+     - Flat timing times each gate input alone, as sign-off's timer does.
+     - The project's flat timing on the rebuilt top and partition.
+     - passes on run t38 with p13 in every mode at SS and FF
+   * - R35
+     - The ready paths from ``pp_ready`` leave little setup margin: 91 um
+       of wire from the pin along the channel between u_part2 and u_part3,
+       then a tree over 2,048 hold multiplexers along the band. Sign-off
+       read -3.3 ps at SS on t33 where the gate read +4.0 ps, and the
+       gate's reading moved between -11.8 and +2.4 ps over layouts with
+       small differences (t33 to t38).
+     - high
+     - Not fixed. Per-slice copies of the ready logic, which take a level
+       of the tree off the path, are the next step.
+     - Sign-off's slack on the rebuilt top.
+     - open (listed)

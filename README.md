@@ -15,7 +15,9 @@ the clock hub with its delay-locked shift stagger).
 
 ## Release 1.0
 
-Release 1.0 is the design at commit 98f75ab. The release run, R1, rebuilt
+Release 1.0 is the design at commit 98f75ab, released with its records in
+commit 8b39105, which changes documents and records only. The release run,
+R1, rebuilt
 both levels from a clean checkout of that commit with `make signoff`, ran
 the whole sign-off of each level and the project's own scripts, and then
 built the hand-off views with `make handoff` in the same checkout (the
@@ -46,6 +48,36 @@ scripts in 28. Its memory group held at most 28.1 GiB, page cache included,
 and its largest process 14.6 GiB. `make signoff` ended with a failure
 status, because the project's flat timing check misses by 1.1 ps (listed
 below); every other part passed or stands open under its row.
+
+## Since release 1.0
+
+Main carries the top's flow of run t38, which went after release 1.0's open
+items at their causes (the document Runs, section The top's misses at
+their causes). t38 was built from the flow files of commit b5418e9; t33,
+whose sign-off checks of slack, clocks and electrical are quoted, from an
+earlier state of the same work that also gave the stagger loop a buffer of
+its own and ran routed repair sessions for hold, which changed nothing
+there. The top's whole sign-off has not been run on this flow:
+
+- The ready ports keep their input buffers through every repair: sign-off's
+  port buffer check passed on t33.
+- The route step keeps the routed clock tree, and the lockup latches into
+  the partitions have a leaf buffer among them: sign-off's port skew passed
+  on t33 (the stream port registers 2.0 ps before to 15.3 ps after the
+  mean at SS), and the latches' slew with it.
+- The routed repair stage repairs setup at SS alone; one-corner hold
+  sessions broke setup at SS on every run where they had something to mend.
+  Capture-mode hold passed in sign-off on t33. The flow's gate reads every
+  mode at SS and FF.
+- Flat timing times each gate input alone, as sign-off's timer does, and
+  meets every mode on t38 with p13.
+
+Open on main: setup at SS on the ready paths (sign-off on t33: -3.3 ps at
+2 ends from ``pp_ready``; t38's gate: +2.4 ps in func and +0.3 ps in the
+flow's constraints), the stagger loop's clock slew (the loop's own buffer
+clocked the phase detector late and was taken back), and the gate's own
+shift-mode hold reading at top B's scan ports (the gate's timer, not the
+design). t38's shift taps are committed (12/0, 32/5, 56/1).
 
 The partition's abstract has one supply pin a net, which holds all 990 of
 its M6 strap pieces. Sign-off traces each pin of a hardened block as a
@@ -150,6 +182,13 @@ project's, with its figure and cause):
 - Flat timing (the project's own check): -1.1 ps at SS at the four
   partitions' ``chk_flag`` registers, on the partition's own path from its
   check stage 8; every path across the partitions' edges meets.
+- On main since the release (run t38's flow, not yet signed off as a
+  whole): setup at SS on the ready paths, which sign-off read at -3.3 ps on
+  t33 and t38's gate at +2.4 ps in func and +0.3 ps in the flow's
+  constraints; the stagger loop's clock slew; the gate's own shift-mode
+  hold reading at top B's scan ports. The items above that t33's sign-off
+  found closed are off the pending list on main (section Since release
+  1.0).
 - A weakness of the routed repair stage: its fast corner's session mends
   hold without seeing setup at SS. On R1 it had nothing to mend; on run
   t30 it delayed a ready path that was critical at SS, and the gate read
