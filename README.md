@@ -205,8 +205,9 @@ level's constraints, the floorplan and scan target checks and the bad
 inputs of the project's checks, the SLVT, hold-buffer and chain checks, the
 shift simulation through the partition's chains and the equivalence of each
 level's last netlist with its RTL. `.ci/run` installs the Debian packages
-it needs and calls it. A run takes 35 to 60 minutes on this machine (55
-minutes for a clean checkout of a8450a8).
+it needs and calls it. A run takes 35 to 65 minutes on this machine: a
+clean clone of the code of commit b5418e9, built as CI builds it with an
+empty HOME, passed in 64 minutes beside other runs.
 
 `make signoff` rebuilds every level and runs the whole sign-off and the
 project's own scripts, the check of the top's shapes over the partitions
