@@ -897,7 +897,8 @@ module columbine_hb_tb;
   endtask
 
   // Check that the ports are quiet from the first scan_clk edge with rst_n
-  // low in test mode, since the synchronizer is bypassed
+  // low in test mode, since the synchronizer is bypassed, over the four
+  // edges that a reset in test mode must last
   task automatic check_test_reset();
     rst_n = 1'b0;
     for (int k = 0; k < 4; k++) begin
@@ -910,18 +911,19 @@ module columbine_hb_tb;
   endtask
 
   // Release the reset in test mode and time in_ready. The bypass leaves the
-  // distribution register and the register behind in_ready between rst_n
-  // and the port, so in_ready must rise after the second scan_clk edge.
+  // synchronizer's output register, the distribution register and the
+  // register behind in_ready between rst_n and the port, so in_ready must
+  // rise after the third scan_clk edge.
   task automatic check_test_release(int count);
     rst_n = 1'b1;
     for (int k = 1; k <= count; k++) begin
       scan_pulses(1);
-      if (k == 1 && in_ready !== 1'b0) begin
-        fail($sformatf("in_ready %b after the first scan_clk edge with rst_n high in test mode, before the second",
-                       in_ready));
+      if (k <= 2 && in_ready !== 1'b0) begin
+        fail($sformatf("in_ready %b after scan_clk edge %0d with rst_n high in test mode, before the third",
+                       in_ready, k));
       end
-      if (k == 2 && in_ready !== 1'b1) begin
-        fail($sformatf("in_ready %b after the second scan_clk edge with rst_n high in test mode", in_ready));
+      if (k == 3 && in_ready !== 1'b1) begin
+        fail($sformatf("in_ready %b after the third scan_clk edge with rst_n high in test mode", in_ready));
       end
     end
   endtask
@@ -1024,7 +1026,7 @@ module columbine_hb_tb;
     stim.shadow.test_session();
     enter_test_mode();
 
-    $display("test mode: clk-domain reset alone, then in_ready two scan_clk edges after it");
+    $display("test mode: clk-domain reset alone, then in_ready three scan_clk edges after it");
     check_test_reset();
     check_test_release(16);
 
@@ -1033,7 +1035,7 @@ module columbine_hb_tb;
 
     $display("test mode: leave with rst_n low");
     rst_n = 1'b0;
-    scan_pulses(2);
+    scan_pulses(3);
     #1.0;
     test_mode = 1'b0;
     end_test_traffic();

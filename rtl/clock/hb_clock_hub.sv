@@ -34,6 +34,7 @@ module hb_clock_hub #(
   logic       test_top_b;
   logic       test_part3;
   logic       rst_synced_n;
+  logic       rst_select_n;
   logic       rst_held_n;
 
   // The line's input also clocks the loop, so that the phase detector sees
@@ -151,15 +152,20 @@ module hb_clock_hub #(
     .q  (rst_synced_n)
   );
 
-  always_ff @(posedge clk_top_a) begin
-    rst_held_n <= rst_synced_n;
-  end
-
+  // Bypass the synchronizer ahead of its output register, so that in test
+  // mode rst_n still acts only at a scan_clk edge and reaches no port
+  // through logic alone.
   hb_reset_bypass u_reset_bypass (
-    .synced_n (rst_held_n),
+    .synced_n (rst_synced_n),
     .direct_n (rst_n),
     .test_mode(test_mode),
-    .reset_n  (rst_sync_n)
+    .reset_n  (rst_select_n)
   );
+
+  always_ff @(posedge clk_top_a) begin
+    rst_held_n <= rst_select_n;
+  end
+
+  assign rst_sync_n = rst_held_n;
 
 endmodule

@@ -407,8 +407,21 @@ module tb_stagger;
     $display("calibration window");
     @(negedge scan_clk);
     test_mode = 1'b1;
+
+    // pulse rst_n between scan_clk edges, then hold it over one edge
+    #(SCAN_PERIOD / 4);
+    rst_n = 1'b0;
+    #20;
+    rst_n = 1'b1;
+    #20;
+    rst_n = 1'b0;
     #1;
-    check(rst_sync_n === rst_n, "test: reset synchronizer bypassed");
+    check(rst_sync_n === 1'b1, "test: rst_n reaches no reset between scan_clk edges");
+    @(posedge group[1]) #(SCAN_PERIOD / 4);
+    check(rst_sync_n === 1'b0, "test: reset synchronizer bypassed, reset at the next edge of top A");
+    rst_n = 1'b1;
+    @(posedge group[1]) #(SCAN_PERIOD / 4);
+    check(rst_sync_n === 1'b1, "test: reset released at the next edge of top A");
     repeat (16) @(posedge scan_clk);
     check_follow("capture: every group on scan_clk, aligned", 1'b1, 8);
     while (scan_cycles < WINDOW + 8) begin
