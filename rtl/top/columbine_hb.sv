@@ -41,6 +41,9 @@ module columbine_hb
   logic adv_root;
   logic adv_a;
   logic adv_b;
+  logic flush;
+  logic clear_n;
+  logic adv_input;
 
   logic         head_take;
   logic         head_data;
@@ -134,7 +137,10 @@ module columbine_hb
     .rst_n         (rst_a_n),
     .port_live     (rst_sync_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .adv           (adv_a),
+    .flush         (flush),
+    .clear_n       (clear_n),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
     .in_tag        (in_tag),
@@ -150,6 +156,9 @@ module columbine_hb
     .head_bits     (head_bits)
   );
 
+  // slots 1 and 2 also move while a reset flushes them
+  assign adv_input = adv_a | flush;
+
   assign head_control = {head_take & head_data,
                          head_take & head_scale,
                          head_take & head_threshold,
@@ -160,9 +169,9 @@ module columbine_hb
   // attribute read, cycle 1
   hb_slot_reg #(.CONTROL_WIDTH(CONTROL_WIDTH)) u_slot1 (
     .clk        (clk_top_a),
-    .rst_n      (rst_a_n),
+    .rst_n      (clear_n),
     .scan_en    (scan_en),
-    .adv        (adv_a),
+    .adv        (adv_input),
     .carry_data (head_take & (head_data | head_scale | head_threshold)),
     .control_in (head_control),
     .data_in    (head_bits),
@@ -192,9 +201,9 @@ module columbine_hb
   // attribute register, cycle 2
   hb_slot_reg #(.CONTROL_WIDTH(CONTROL_WIDTH)) u_slot2 (
     .clk        (clk_top_a),
-    .rst_n      (rst_a_n),
+    .rst_n      (clear_n),
     .scan_en    (scan_en),
-    .adv        (adv_a),
+    .adv        (adv_input),
     .carry_data (slot1_data | slot1_scale | slot1_threshold),
     .control_in (slot1_control),
     .data_in    (slot1_bits),
@@ -213,7 +222,7 @@ module columbine_hb
   hb_scale_table u_scale (
     .clk        (clk_top_a),
     .scan_en    (scan_en),
-    .adv        (adv_a),
+    .adv        (adv_input),
     .write      (slot2_scale),
     .write_type (slot2_bits[13:8]),
     .write_scale(slot2_bits[63:32]),

@@ -7,12 +7,16 @@ module hb_input_stage
   input  logic         rst_n,
   input  logic         port_live,
   input  logic         scan_en,
+  input  logic         test_mode,
   input  logic         adv,
 
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [2:0]   in_tag,
   input  logic [767:0] in_data,
+
+  output logic         flush,
+  output logic         clear_n,
 
   output logic         head_take,
   output logic         head_data,
@@ -48,13 +52,29 @@ module hb_input_stage
   logic         to_skid;
   logic         bubble;
   logic         ready_next;
+  logic [4:0]   reset_age;
+  logic         go;
 
   // count only what the source sees taken
   assign transfer = in_valid & in_ready;
 
+  // A reset first flushes the waiting words for five edges, so that the
+  // CONFIG words among them are written and the data words dropped, and
+  // clears the word state only after that. Stalled streams can keep words
+  // waiting here and in slots 1 and 2 for any length of time. In test mode
+  // the words hold scan data and no memory is written, so the reset clears
+  // at once.
+  always_ff @(posedge clk) begin
+    reset_age <= {reset_age[3:0], rst_n};
+  end
+
+  assign flush = ~rst_n & (|reset_age) & ~test_mode;
+  assign clear_n = rst_n | ((|reset_age) & ~test_mode);
+  assign go = adv | flush;
+
   // port register, loaded whenever the block is ready
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       port_valid <= 1'b0;
     end else begin
       port_valid <= transfer;
@@ -92,14 +112,14 @@ module hb_input_stage
   assign head_kind = from_skid ? skid_kind[skid_read_ptr] : port_kind;
   assign head_bits = from_skid ? skid_bits[skid_read_ptr] : port_bits;
 
-  assign head_data = head_kind[5];
+  assign head_data = head_kind[5] & ~flush;
   assign head_scale = head_kind[4];
   assign head_threshold = head_kind[3];
   assign head_attr = head_kind[2];
   assign head_tag = head_kind[1:0];
   assign head_row = head_bits[14:8];
 
-  assign head_take = adv & head_valid & ~bubble;
+  assign head_take = go & head_valid & ~bubble;
 
   // park the port word in the skid when it does not leave
   assign to_skid = port_valid & ~(head_take & ~from_skid);
@@ -108,7 +128,7 @@ module hb_input_stage
   assign skid_load[1] = to_skid & (skid_write_ptr == 1'b1);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       skid_count <= 2'd0;
       skid_write_ptr <= 1'b0;
       skid_read_ptr <= 1'b0;
