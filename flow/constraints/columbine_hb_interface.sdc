@@ -230,7 +230,8 @@ set_false_path -hold -through $line_end -to $detector
 # asynchronous to every clock, test clock included. Bound its arrival to a
 # period of the mode's clock, which in test modes includes the port's test
 # budget, and check no hold there. In test modes the bypass also takes rst_n
-# straight to the reset registers, and those paths keep the test port budget.
+# to the synchronizer's output register, and that path keeps the test port
+# budget.
 set reset_bound [expr {$mode in {shift capture} ? 5000 : 740.7}]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n] \
   -to [get_pins u_hub.u_reset_sync.stage1*/D]
