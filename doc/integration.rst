@@ -125,7 +125,8 @@ FF        56      0
 Sign-off of the block
 ~~~~~~~~~~~~~~~~~~~~~
 
-The block's whole sign-off (``signoff run signoff/columbine_hb.toml``) runs
+The block is timed without crosstalk, and its layout repairs none. The
+block's whole sign-off (``signoff run signoff/columbine_hb.toml``) runs
 at four threads (``TOP_SIGNOFF_THREADS``). On release run R1 it took 3
 hours 29 minutes, beside layout runs of later work; the memory group of the
 whole release run, page cache included, held at most 28.1 GiB and its
@@ -264,15 +265,20 @@ loop, which must calibrate before you shift. Follow these steps:
 
 #. With ``test_mode`` at 0 and ``scan_en`` at 0, start ``scan_clk`` at 5 ns.
    Two edges with ``test_mode`` low reset the loop.
-#. Raise ``test_mode``. A calibration window of 512 ``scan_clk`` cycles
+#. Raise ``test_mode`` while ``clk`` and ``scan_clk`` are both low, as for
+   every change of ``test_mode``. While ``test_mode`` is 1, ``clk`` may run
+   or stay low. A calibration window of 512 ``scan_clk`` cycles
    (2.56 us) starts. Keep ``scan_clk`` running and ``scan_en`` at 0 until it
    ends. Nothing is shifted in the window.
 #. Before every change of ``scan_en``, hold ``scan_clk`` low for at least two
    periods (10 ns), and keep it low for two more after the change.
 #. Raise ``scan_en`` and shift. Lower ``scan_en`` and pulse ``scan_clk`` to
    capture. Repeat this step and the previous one for every pattern.
-#. Lower ``test_mode`` to return to functional mode. The next rise of
-   ``test_mode`` calibrates again.
+#. Lower ``test_mode`` to return to functional mode, after a reset of at
+   least three ``scan_clk`` edges with ``scan_en`` low (Columbine-HB
+   interface, section Leaving test mode). Before ``test_mode`` rises again,
+   give two ``scan_clk`` edges with ``test_mode`` low, so that the loop
+   calibrates again. Without them it keeps its tap.
 
 The window, the tap and the ``scan_en`` rule are specified in the
 Columbine-HB interface, sections Stagger calibration and Rules for scan_en.

@@ -67,9 +67,9 @@ edge of ``clk`` at which both valid and ready are 1.
   every cycle, and either may be held low for any number of cycles.
 
 The two streams carry the same beats in the same order. Each has its own
-handshake, so one stream may run ahead of the other by as many beats as the
-output buffer holds. While one stream is stalled the other keeps running
-until the buffer is full, and then the block stops taking input.
+handshake, so one stream may run ahead of the other by up to 7 beats. While
+one stream is stalled the other keeps running until the buffer is full, and
+then the block stops taking input.
 
 Words and tags
 --------------
@@ -184,11 +184,13 @@ End of a pass
 -------------
 
 ``ex_pass_done`` is 1 for one cycle once beat 127 of a pass has been taken
-on both streams and the flags of all 1,024 atoms of that pass are known, no
-more than 8 cycles after the later of the two transfers of beat 127. In
-that cycle, and until the next pulse, ``ex_rebuild`` is the OR of the
-pass's 1,024 flags. Both come from registers and are 0 after reset. A pass
-cut short by a reset reports nothing.
+on both streams and the flags of all 1,024 atoms of that pass are known. It
+is 1 at a rising edge of ``clk`` no later than the 8th edge after the later
+of the two transfers of beat 127. In that cycle, and until the next pulse,
+``ex_rebuild`` is the OR of the pass's 1,024 flags. Both come from registers
+and are 0 after reset. A pass cut short by a reset reports nothing. A pass
+whose beat 127 was taken on both streams fewer than 8 cycles before
+``rst_n`` falls may or may not report.
 
 Timing and throughput
 ---------------------
@@ -215,21 +217,27 @@ the block by a two-flop synchronizer and a registered distribution to the
 top and the partitions. You must hold ``rst_n`` low for at least 8 rising
 edges of ``clk``. That covers the synchronizer and its output register (3
 edges), the distribution register at the top and the partition port register
-(2 edges), and the pipeline's valid bits, which are cleared on the first edge
-at which the internal reset is seen.
+(2 edges), and the partitions' valid bits, which are cleared on the first
+edge at which the internal reset is seen. The top's input side sees the
+internal reset on at least 8 edges, since it is released in the same way.
+On the first five it writes the CONFIG words that are still waiting behind
+stalled streams and drops the waiting data words, and from the sixth it
+clears its valid bits.
 
 While the logic behind a port is in reset, that port takes and offers
 nothing. Count the rising edges of ``clk`` at which ``rst_n`` is seen low.
 ``in_ready``, ``pp_valid``, ``ex_valid`` and ``ex_pass_done`` are 0 after
-the third such edge and stay 0 while ``rst_n`` is low. The input stage only
-sees the reset once it has passed the synchronizer, so a word taken on the
-first three such edges can still act: a CONFIG word among them may or may
-not be written, and a data word among them may or may not update its atoms.
-Neither produces a beat. Write such configuration again after the reset.
-The same holds for a CONFIG word taken up to 8 cycles before ``rst_n``
-falls. Then count the edges at which ``rst_n``
-is seen high again: ``in_ready`` is 1 after the fifth such edge, so the first
-word can be taken on the sixth. A word that you offer in the first cycle
+the third such edge and stay 0 while ``rst_n`` is low. ``ex_rebuild`` may
+change while ``rst_n`` is low, and is 0 from the fifth such edge. The input
+stage only sees the reset once it has passed the synchronizer, so a word
+taken on the first three such edges can still act: a CONFIG word among them
+may or may not be written, and a data word among them may or may not update
+its atoms. Neither produces a beat. Write such configuration again after the
+reset. The same holds for a CONFIG word taken up to 8 cycles before
+``rst_n`` falls. Every CONFIG word taken earlier acts, even if it was still
+waiting behind stalled streams when ``rst_n`` fell. Then count the edges at
+which ``rst_n`` is seen high again: ``in_ready`` is 1 after the fifth such
+edge, so the first word can be taken on the sixth. A word that you offer in the first cycle
 after ``rst_n`` rises waits until then, like any other word.
 
 A reset clears the word counter, the output buffer and the pipeline, so the
@@ -264,14 +272,27 @@ the stored positions, velocities, references and attribute rows come out of
 a test session unchanged. The flops do not: after a test session you must
 reset the block and write the scale table and the threshold again.
 
+Change ``test_mode`` only while ``clk`` and ``scan_clk`` are both low. While
+``test_mode`` is 1, ``clk`` may run or stay low. If ``test_mode`` rises while
+words are in flight, the atoms of the data words whose beats were not taken
+on both streams are undefined after the session. So are the attribute rows
+written by CONFIG words taken after the oldest of those words, or in the
+last 8 cycles before ``test_mode`` rose.
+
 ``scan_clk`` runs at 5 ns with a duty cycle of 50%. In shift the flops are
 clocked in six groups whose edges fall in six slots T/6 apart, to spread
 the supply current of the tester's shift. In capture every group takes
 ``scan_clk`` through its bypass, aligned. Every scan flop has a synchronous
 reset or none, so the reset plays no part in shift. The reset synchronizer is
-bypassed in test mode, so ``rst_n`` acts on the next ``scan_clk`` edge. With
-``scan_en`` low, ``in_ready`` is 0 after the first ``scan_clk`` edge at which
-``rst_n`` is seen high and 1 after the second. Words taken in capture are
+bypassed in test mode, so ``rst_n`` acts on the next ``scan_clk`` edge, where
+the synchronizer's output register takes it. It reaches no port through
+logic alone, so nothing changes between ``scan_clk`` edges, and in shift it
+has no effect on the ports. With ``scan_en`` low, ``in_ready``, ``pp_valid``,
+``ex_valid`` and ``ex_pass_done`` are 0 after the first ``scan_clk`` edge at
+which ``rst_n`` is seen low. A reset in test mode must last at least four
+``scan_clk`` edges with ``scan_en`` low, and it clears the words in flight
+without writing any. ``in_ready`` is 0 after the second ``scan_clk`` edge at
+which ``rst_n`` is seen high and 1 after the third. Words taken in capture are
 processed without any memory access, so the beats they produce carry no
 stored position, velocity or reference.
 
@@ -320,12 +341,14 @@ Leaving test mode
 ~~~~~~~~~~~~~~~~~
 
 After a shift the flops hold scan data, pipeline valid bits included. To
-leave test mode, set ``rst_n`` low, give at least two ``scan_clk`` edges with
-``scan_en`` low, and only then lower ``test_mode``. Keep ``rst_n`` low for
-the reset's minimum length on ``clk`` after that. The two edges take the
-reset through the bypass into the reset registers of the top and the
-partitions, and no memory is read or written while a partition's reset is
-low, so the memories keep what they held before the test session.
+leave test mode, set ``rst_n`` low, give at least three ``scan_clk`` edges
+with ``scan_en`` low, and only then lower ``test_mode``. Keep ``rst_n`` low
+for the reset's minimum length on ``clk`` after that. The three edges take
+the reset through the synchronizer's output register into the reset
+registers of the top and the partitions, the top's words in flight are
+cleared without a write, and no memory is read or written while a
+partition's reset is low, so the memories keep what they held before the
+test session.
 
 Partition interface
 -------------------
@@ -383,5 +406,7 @@ Sizing parameter
 LANES is 2 in the design as built. With LANES set to 1, each partition has
 one lane, which handles atom ``2k`` in the word's own cycle and atom
 ``2k+1`` in the cycle after. ``in_ready`` then falls for one cycle after
-every data word, a pass takes 256 cycles plus latency, and the partition's
-results come one advancing edge later.
+every data word, and after no other word (CONFIG and reserved words keep it
+high). The partition's results come one advancing edge later, so the
+latency is 14 cycles, and a pass ends 268 cycles after its first word was
+taken.

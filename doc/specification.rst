@@ -235,8 +235,10 @@ With ``LANES = 1`` each partition has one lane. ``in_ready`` falls for one
 cycle after every data word, while ``adv`` still moves every cycle. The lane
 handles atom ``8c+2k`` in the word's own cycle and atom ``8c+2k+1`` in the
 bubble, writes the position and velocity halves through the write mask of
-the 1R1W macros, and writes the reference word once with both halves. A pass
-then takes 256 cycles plus the latency, at four atoms per cycle.
+the 1R1W macros, and writes the reference word once with both halves. The
+latency is then 14 cycles, and a pass ends 268 cycles after its first word
+was taken, at four atoms per cycle (Columbine-HB interface, section Sizing
+parameter).
 
 Clocks
 ------
@@ -476,7 +478,9 @@ Reset
 ``rst_n`` enters on the west edge and goes to a two-flop synchronizer in the
 hub. The synchronizer drives a registered synchronous reset to the top and to
 each partition's ``rst_n`` port, where it is registered once more. In test
-mode ``test_mode`` bypasses the synchronizer. The scan clock domain contains
+mode ``test_mode`` bypasses the synchronizer's two flops and leaves its
+output register in the path, so ``rst_n`` reaches no output through logic
+alone. The scan clock domain contains
 only the stagger loop. The minimum reset length and what a reset clears are
 given in the Columbine-HB interface, section Reset.
 
