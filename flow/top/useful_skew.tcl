@@ -72,20 +72,20 @@ foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
   set pin_name "[$inst getName]/CLK"
   set own [skew_arrival $pin_name]
-  set target ""
+  set targets {}
   foreach level [lockup_branch [$clock getNet]] {
     lassign $level net driver output inverted
     if {$inverted} continue
     set earlier [skew_arrival "[$driver getName]/$output"]
     if {$own - $earlier >= $early_target + $early_allowance} {
-      set target [list $net $driver $earlier]
-      break
+      lappend targets $net
     }
   }
-  if {$target eq ""} {
+  if {![llength $targets]} {
     utl::error FLW 975 "useful_skew.tcl: no net of $pin_name's branch lies [expr {$early_target + $early_allowance}] ps before it"
   }
-  lassign $target net driver earlier
+  set net [lindex $targets 0]
+  set driver [[$net getFirstOutput] getInst]
   set leaf [$clock getNet]
   $clock disconnect
   $clock connect $net
@@ -95,6 +95,18 @@ foreach inst [$block getInsts] {
     -buffer_name skewbuf -net_name skewnet
   estimate_parasitics -placement
   set now [skew_arrival $pin_name]
+
+  # Feed the buffer from higher on the branch while the gate is not early
+  # enough, since the buffer and its wire can take more than the allowance
+  set buffer_input [[[[$clock getNet] getFirstOutput] getInst] findITerm A]
+  foreach higher [lrange $targets 1 end] {
+    if {$own - $now >= $early_target} break
+    $buffer_input disconnect
+    $buffer_input connect $higher
+    set net $higher
+    estimate_parasitics -placement
+    set now [skew_arrival $pin_name]
+  }
   if {$own - $now < $early_target} {
     utl::error FLW 976 [format "useful_skew.tcl: %s is only %.1f ps earlier from %s" $pin_name [expr {$own - $now}] [$net getName]]
   }
