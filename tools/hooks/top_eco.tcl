@@ -56,6 +56,9 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# Swap the lockup latches' tap buffers and route their nets again
+source [file join [file dirname [info script]] .. .. flow top lockup_taps.tcl]
+
 set extract [list -ext_model_file $::env(ECO_RULES)]
 proc eco_slack {when} {
   puts [format "top_eco.tcl: %s, %s corner: worst setup %.1f ps, worst hold %.1f ps" $when $::corner \
