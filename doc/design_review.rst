@@ -465,9 +465,10 @@ what has been run, on the commit that the README names.
        flow's constraints and each of sign-off's modes, setup and hold, at
        SS and FF.
      - The flow's gate and sign-off's slack on the rebuilt top.
-     - passes on run t38 at the gate in every mode but shift hold, where
-       the gate's timer gives no common-path credit along the delay line
-       (listed); capture hold passed in sign-off on t33
+     - passes on run t38 at the gate in every mode, shift hold included
+       (+28.8 ps at SS, +12.2 ps at FF) once the gate counts the group
+       clocks' port delays from their mean arrival as numbers; capture hold
+       passed in sign-off on t33
    * - R34
      - Flat timing read the partitions' path from check stage 8 to
        ``chk_flag`` at -1.1 ps at SS (t27 with p13), where the partition's

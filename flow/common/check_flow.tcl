@@ -84,8 +84,59 @@ if {[llength $spef_files]} {
   set parasitics "estimated from placement"
 }
 
+# Take a clock's arrival at a pin, midway between early and late
+proc clock_midpoint {clock pin} {
+  sta::redirect_string_begin
+  report_arrival -digits 3 $pin
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f} $line -> name early late] && $name eq $clock
+        && [string is double -strict $early] && [string is double -strict $late]} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  return ""
+}
+
+# Give each port delay of GATE_SDC as a number from the mean clock arrival
+# at the top's registers, as sign-off's sessions count the budgets. A delay
+# counted from a reference register gets no common-path credit in this
+# timer, so shift hold at top B's scan_in ports read about 900 ps short
+# along the delay line on run t38. The timer counts a generated clock's
+# delays from its root, so only the rest of the way to the mean is added
+# there, once the whole file has set the stagger taps.
 if {$own_sdc ne ""} {
+  set held_delays {}
+  proc port_delay {command clock side value ports} {
+    if {[get_property [get_clocks $clock] is_generated]} {
+      lappend ::held_delays [list $command $clock $side $value $ports]
+      return
+    }
+    set mean [mean_clock_arrival $clock]
+    $command -clock $clock $side [expr {$command eq "set_input_delay" ? $value + $mean : $value - $mean}] $ports
+  }
   read_constraints $own_sdc
+
+  # Set the held delays from each generated clock's root on
+  set root_offsets {}
+  foreach delay $held_delays {
+    lassign $delay command clock side value ports
+    if {![dict exists $root_offsets $clock]} {
+      set mean [mean_clock_arrival $clock]
+      set root [lindex [get_property [get_clocks $clock] sources] 0]
+      set root_arrival [clock_midpoint $clock $root]
+      if {$root_arrival eq "" || $mean == 0.0} {
+        puts "check_flow: $clock has no arrival at its root [get_full_name $root] or at the top's registers"
+        exit 1
+      }
+      set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+      dict set root_offsets $clock [expr {$mean - ($root_arrival - $rise)}]
+      puts [format "check_flow: ports of %s count from its mean arrival, %.1f ps, %.1f ps of it at its root" \
+        $clock $mean [expr {$root_arrival - $rise}]]
+    }
+    set offset [dict get $root_offsets $clock]
+    $command -clock $clock $side [expr {$command eq "set_input_delay" ? $value + $offset : $value - $offset}] $ports
+  }
 }
 
 # Pending keys of the project's own scripts

@@ -44,7 +44,7 @@ TOP_GRT_HOOKS := $(TOP_CONFIG) tools/hooks/top_grt_pre.tcl
 TOP_ROUTE_HOOKS := $(TOP_CONFIG) tools/hooks/top_route_post.tcl flow/top/supply_vias.tcl \
   $(TOP_SDC_FILES)
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gate-top check-top \
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gate-top gate-top-shift-bad check-top \
   early-top early-top-synth image-top signoff-top-design
 
 # Synthesis, with the partitions and memories as their Liberty cells
@@ -161,11 +161,32 @@ final-top: $(TOP_BUILD)/final/$(TOP).gds
 # gate reads the constraints once for each corner, as sign-off does, and
 # for each mode: the flow's own and sign-off's three
 TOP_GATE_MODES := flow func capture shift
+top_gate = GATE_NAME=$(TOP) GATE_ODB=$(abspath $(1)) \
+  GATE_PENDING=signoff/pending GATE_SLOW_LIBS="$(TOP_SLOW_LIBS)" GATE_FAST_LIBS="$(TOP_FAST_LIBS)" \
+  GATE_CORNER=$(2) GATE_MODE=$(3) GATE_SDC=flow/constraints/$(TOP)_$(3).sdc GATE_DRC=$(abspath $(TOP_BUILD)/eco/slow_drc.rpt) \
+  $(pnr_script) flow/common/check_flow.tcl
+
 gate-top: $(TOP_RESULTS)/5_5_eco.odb
-	$(foreach mode,$(TOP_GATE_MODES),$(foreach corner,slow fast,GATE_NAME=$(TOP) GATE_ODB=$(abspath $<) \
-	GATE_PENDING=signoff/pending GATE_SLOW_LIBS="$(TOP_SLOW_LIBS)" GATE_FAST_LIBS="$(TOP_FAST_LIBS)" \
-	GATE_CORNER=$(corner) GATE_MODE=$(mode) GATE_SDC=flow/constraints/$(TOP)_$(mode).sdc GATE_DRC=$(abspath $(TOP_BUILD)/eco/slow_drc.rpt) \
-	  $(pnr_script) flow/common/check_flow.tcl &&)) true
+	$(foreach mode,$(TOP_GATE_MODES),$(foreach corner,slow fast,$(call top_gate,$<,$(corner),$(mode)) &&)) true
+
+# A shift hold miss that the pending list does not name must fail the gate.
+# The bad layout is the routed top with the first lockup latch into u_part1
+# on u_part1's clock in place of top A's, read with the final parasitics,
+# since the extraction refuses the moved pin's open net.
+TOP_CASES := $(TOP_BUILD)/cases
+gate-top-shift-bad: $(TOP_RESULTS)/5_5_eco.odb $(TOP_BUILD)/final/$(TOP).gds
+	@mkdir -p $(TOP_CASES)
+	@LOCKUP_ODB=$(abspath $<) LOCKUP_OUT=$(abspath $(TOP_CASES)/lockup_clock_bad.odb) \
+	  $(pnr_script) tests/cases/lockup_clock_bad.tcl > $(TOP_CASES)/lockup_clock_bad.log 2>&1 \
+	  || { tail -5 $(TOP_CASES)/lockup_clock_bad.log; exit 1; }
+	@grep "^lockup_clock_bad.tcl: " $(TOP_CASES)/lockup_clock_bad.log
+	@cp $(TOP_BUILD)/final/$(TOP).spef $(TOP_CASES)/lockup_clock_bad.spef
+	@$(call top_gate,$(TOP_CASES)/lockup_clock_bad.odb,fast,shift) > $(TOP_CASES)/gate_shift.log 2>&1; status=$$?; \
+	grep -E "^check_flow: |^  (ok|pending|miss) " $(TOP_CASES)/gate_shift.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^check_flow: 1 missed" $(TOP_CASES)/gate_shift.log \
+	  || ! grep -Eq "^  miss +hold .* to scan_lockup_u_part1_in_0/D " $(TOP_CASES)/gate_shift.log; then \
+	  echo "$@: the gate did not fail shift hold at the moved latch alone"; exit 1; fi
+	@echo "$@: the gate failed shift hold at the moved latch, as it must"
 
 # Floorplan and scan targets on the placed and the routed layout, and the
 # bumps of the sign-off configuration against the layout's M9 straps
@@ -212,4 +233,4 @@ image-top: $(TOP_RESULTS)/3_place.odb
 TOP_SIGNOFF_TESTS := signoff-top-design
 TOP_FLOW_TESTS := gate-top
 TOP_EARLY_TESTS := early-top
-TOP_CHECK_TESTS := check-top
+TOP_CHECK_TESTS := check-top gate-top-shift-bad
