@@ -31,7 +31,7 @@ scripts_copy = mkdir -p $(2) && { cmp -s $(1) $(2)/$(notdir $(3)) || cp $(1) $(2
 
 .PHONY: scripts-inputs check-flat-timing check-flat-timing-bad check-flat-timing-ports-bad check-stagger-layout \
   check-stagger-layout-bad check-stagger-detector-bad check-shift-ir check-shift-ir-bad check-shift-ir-supply-bad \
-  check-signoff-scripts
+  check-port-window check-port-window-bad check-signoff-scripts
 
 # Copy the partition's final netlist, parasitics and database, and the top's
 # netlist and parasitics, written from its database where it is not final
@@ -42,7 +42,7 @@ scripts-inputs:
 	@$(call scripts_copy,$(SCRIPTS_PARTITION_NETLIST),$(SCRIPTS_PARTITION_COPY),$(SCRIPTS_PARTITION).v)
 	@$(call scripts_copy,$(SCRIPTS_PARTITION_RESULTS)/6_final.spef,$(SCRIPTS_PARTITION_COPY),$(SCRIPTS_PARTITION).spef)
 	@$(call scripts_copy,$(SCRIPTS_PARTITION_RESULTS)/6_final.odb,$(SCRIPTS_PARTITION_COPY),$(SCRIPTS_PARTITION).odb)
-	@$(call scripts_copy,$(SCRIPTS_PARTITION_VIEWS)/$(SCRIPTS_PARTITION)_typical.lib,$(SCRIPTS_PARTITION_COPY),$(SCRIPTS_PARTITION)_typical.lib)
+	@$(foreach corner,slow typical fast,$(call scripts_copy,$(SCRIPTS_PARTITION_VIEWS)/$(SCRIPTS_PARTITION)_$(corner).lib,$(SCRIPTS_PARTITION_COPY),$(SCRIPTS_PARTITION)_$(corner).lib) &&) true
 	@$(call scripts_copy,$(SCRIPTS_TOP_ODB),$(SCRIPTS_TOP_COPY),$(SCRIPTS_TOP).odb)
 	@if [ -f $(SCRIPTS_TOP_FINAL) ] && [ -f $(SCRIPTS_TOP_RESULTS)/6_final.spef ]; then \
 	  $(call scripts_copy,$(SCRIPTS_TOP_FINAL),$(SCRIPTS_TOP_COPY),$(SCRIPTS_TOP).v) && \
@@ -240,7 +240,44 @@ check-shift-ir-supply-bad: $(SCRIPTS_IR)/partition/partition.txt $(SCRIPTS_BUMPS
 	@grep -q "^shift_ir.tcl: 0 of [1-9][0-9]* latches have every supply pin on a supply net, not " $(SCRIPTS_BUILD)/cases/shift_ir_supply.log \
 	  || { echo "$@: the cut latches were not named"; exit 1; }
 
+# Func-mode clock window of the registers under the top's [[timing.offset]],
+# which sign-off's clocks check leaves out in every mode. The window is
+# sign-off's for port registers on ASAP7: 5% of the period or 30 ps each way
+# from the mean, whichever is wider. The list is read from the sign-off
+# configuration itself, since the chain check rewrites it after each layout.
+
+SCRIPTS_WINDOW_CORNERS := slow typical fast
+SCRIPTS_CONFIG := signoff/$(SCRIPTS_TOP).toml
+
+window_env = WINDOW_LIBS="$(call scripts_libs,$(1)) $(SCRIPTS_PARTITION_COPY)/$(SCRIPTS_PARTITION)_$(1).lib" \
+  WINDOW_TOP=$(SCRIPTS_TOP) WINDOW_NETLIST=$(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).v \
+  WINDOW_SPEF=$(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).spef WINDOW_SDC=flow/constraints/$(SCRIPTS_TOP)_func.sdc \
+  WINDOW_MODE=func WINDOW_CORNER=$(1) WINDOW_CLOCK=clk WINDOW_CONFIG=$(SCRIPTS_CONFIG) WINDOW_PCT=5 WINDOW_FLOOR=30
+
+check-port-window: scripts-inputs
+	@mkdir -p $(SCRIPTS_BUILD)/window
+	@status=0; \
+	$(foreach corner,$(SCRIPTS_WINDOW_CORNERS), \
+	  echo "$@: $(corner)"; \
+	  $(call window_env,$(corner)) $(scripts_run) $(SCRIPTS)/port_window.tcl \
+	    > $(SCRIPTS_BUILD)/window/$(corner).log 2>&1 || status=1; \
+	  grep -E "^port_window.tcl: |^  miss " $(SCRIPTS_BUILD)/window/$(corner).log || tail -5 $(SCRIPTS_BUILD)/window/$(corner).log;) \
+	if [ $$status -ne 0 ]; then echo "$@: missed or could not run; see $(SCRIPTS_BUILD)/window/"; exit 1; fi
+	@echo "$@: every listed register lies within the window at each corner"
+
+# The first listed port register of the pp stream clocked straight from top
+# B's multiplexer, ahead of its tree
+check-port-window-bad: scripts-inputs
+	@mkdir -p $(SCRIPTS_BUILD)/cases
+	@python3 -B tests/cases/port_window_bad.py $(SCRIPTS_CONFIG) $(SCRIPTS_TOP_COPY)/$(SCRIPTS_TOP).v \
+	  $(SCRIPTS_BUILD)/cases/port_window_bad.v
+	$(call scripts_fail,$(call window_env,slow) WINDOW_NETLIST=$(SCRIPTS_BUILD)/cases/port_window_bad.v \
+	  $(scripts_run) $(SCRIPTS)/port_window.tcl,$(SCRIPTS_BUILD)/cases/port_window.log,window_func_slow)
+	@grep -Eq "^port_window.tcl: func slow: [0-9]+ registers from .*, 1 outside " $(SCRIPTS_BUILD)/cases/port_window.log \
+	  || { echo "$@: not exactly the moved register was found outside the window"; exit 1; }
+
 # Every script on the layouts and on its bad input
 check-signoff-scripts: check-flat-timing check-flat-timing-bad check-flat-timing-ports-bad check-stagger-layout \
   check-shift-taps check-shift-taps-bad \
-  check-stagger-layout-bad check-stagger-detector-bad check-shift-ir check-shift-ir-bad check-shift-ir-supply-bad
+  check-stagger-layout-bad check-stagger-detector-bad check-shift-ir check-shift-ir-bad check-shift-ir-supply-bad \
+  check-port-window check-port-window-bad
