@@ -231,13 +231,16 @@ what has been run, on the commit that the README names.
        about 9%.
      - medium
      - Each top group is timed against its own generated clock in shift and
-       the functional D pins are cut there. Registers that sign-off's clocks
-       check still flags go under ``[[timing.offset]]`` with the reason, a
-       project check keeps the func-mode port clock window, and the flow's
-       repair leaves shift-mode port hold alone.
-     - Complete top sign-off (slack and clocks in shift) and the hold-share
-       check.
-     - passes on run t25 for the port windows: sign-off's clocks check holds every port register within its window in all modes (func at SS 35.2 ps against 37.0), with the scan port registers under [[timing.offset]], and setup in shift meets at SS, TT and FF. The same check misses the clock slew at 73 stream port registers (71.1 ps at TT against 60), which the route step moved onto distant leaves (open)
+       the functional D pins are cut there. The chains begin and end at
+       functional flops, with no head or tail flops, and the first and last
+       flop of each chain go under ``[[timing.offset]]`` with the reason.
+       An offset holds in every mode, so the project's port window check
+       (``make check-port-window``) holds these 64 registers to the 37 ps
+       port register window in func at SS, TT and FF. The flow's repair
+       leaves shift-mode port hold alone.
+     - Complete top sign-off (slack and clocks in shift), the port window
+       check and the hold-share check.
+     - passes on run t25 for the port windows: sign-off's clocks check holds every port register within its window in all modes (func at SS 35.2 ps against 37.0), with the scan port registers under [[timing.offset]], and setup in shift meets at SS, TT and FF. The same check misses the clock slew at 73 stream port registers (71.1 ps at TT against 60), which the route step moved onto distant leaves (open). On run t38 the port window check places the 64 listed registers from 13.8 ps before to 18.7 ps after the mean over SS, TT and FF
    * - R14
      - Top B held 22.6% of about 46,000 scan flops. The ``pp`` skid adds
        about 2,050 flops, which would take it to about 25.9%, over a quarter.

@@ -46,8 +46,7 @@ top           merge and output     record register, shared output buffer,
                                    flags
 top           control              reset synchronizer, advance root,
                                    configuration decode
-top           test                 clock hub, lockup latches, scan head and
-                                   tail flops
+top           test                 clock hub, lockup latches
 partition     lane (``LANES``)     force times scale, velocity and position
                                    update, write back, displacement check
 partition     memories             nine macros, see `Memories`_
@@ -313,10 +312,11 @@ Scan chains
 
 There are 32 top-level chains (``scan_in[31:0]``, ``scan_out[31:0]``) and six
 segments in each partition (``scan_in[5:0]``, ``scan_out[5:0]``). Every
-top-level chain starts and ends in top flops. It either runs from ``scan_in``
-through head flops of top A or top B, one segment of an adjacent partition
-and tail flops of the same top group to ``scan_out``, or stays inside one top
-group. With the estimated counts the 24 partition segments hold 7,000 / 6 =
+top-level chain starts and ends at functional flops of the top, and the test
+unit adds no head or tail flops of its own. A chain either runs from
+``scan_in`` through flops of top A or top B, one segment of an adjacent
+partition and more flops of the same top group to ``scan_out``, or stays
+inside one top group. With the estimated counts the 24 partition segments hold 7,000 / 6 =
 1,167 flops each and the mean chain is 46,000 / 32 = 1,438 flops, so each
 chain through a partition takes about 271 top flops, and the eight chains of
 top flops alone take the other 18,000 - 24 x 271 = 11,500 (1,438 each). The
@@ -354,9 +354,15 @@ later capture, with latch    2,500 - 833 = 1,667 ps           5,000 - 2,500 + 83
 earlier capture, no latch    833 ps                           5,000 - 833 = 4,167 ps
 ===========================  ===============================  ================================
 
-The scan port registers sit in top A (slot 1) and top B (slot 4), 2.5 ns
-apart. The top's sign-off configuration lists them as timing offsets for
-that reason.
+The scan port registers, the first and last flop of each chain, sit in top
+A (slot 1) and top B (slot 4), 2.5 ns apart. The top's sign-off
+configuration lists them as timing offsets for that reason. An offset holds
+in every mode, so sign-off's clocks check leaves these registers out of its
+port register window in functional mode too, although they are functional
+registers on timed ports (the output register that drives ``pp_data[1]``,
+for example). The project's port window check holds them to that window
+instead: in functional mode each must be clocked within 37 ps (5% of the
+period) of the mean clock arrival at the top's registers, at SS, TT and FF.
 
 Stagger
 ~~~~~~~

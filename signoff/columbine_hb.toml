@@ -795,7 +795,9 @@ sources.VSS = [
 # top B in slot 4, 2.5 ns apart, so no one mean arrival of scan_clk serves
 # both. Each group's ports are timed against its own clock in shift. The
 # list is the first and last flop of each chain, as the chain check writes
-# it with --port-registers from the final netlists.
+# it with --port-registers from the final netlists. These are functional
+# registers, and an offset holds in every mode, so the project's port window
+# check holds them to the port register window in func.
 [[timing.offset]]
 name = [
   "u_scale.g_entry[44].u_entry.q[25]$_DFF_P_",
