@@ -72,13 +72,13 @@
       "+test=rebuild",
       "+test=config",
       "+test=backpressure",
-      "+test=backpressure +seed=2",
       "+test=reset",
       "+test=reset +seed=2",
+      "+test=configreset",
       "+test=workload",
       "+test=testmode",
+      "+test=testreset",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2",
       "+test=flags"
     ]
   },

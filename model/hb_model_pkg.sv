@@ -314,25 +314,18 @@ package hb_model_pkg;
     endfunction
 
     // Apply a reset. Every word whose beat is still owed on either stream
-    // leaves its atoms undefined. A configuration write taken after the
-    // oldest such word, or after settled_stamp, may or may not have landed.
+    // leaves its atoms undefined. A configuration write taken at or after
+    // settled_stamp may or may not have landed, and every earlier one has,
+    // even when it waited behind words whose beats are lost.
     function void reset(longint settled_stamp);
-      longint limit;
-      limit = settled_stamp;
       foreach (pp_beats[k]) begin
         forget_word(pp_beats[k].word);
-        if (pp_beats[k].stamp < limit) begin
-          limit = pp_beats[k].stamp;
-        end
       end
       foreach (ex_beats[k]) begin
         forget_word(ex_beats[k].word);
-        if (ex_beats[k].stamp < limit) begin
-          limit = ex_beats[k].stamp;
-        end
       end
       foreach (journal[k]) begin
-        if (journal[k].stamp >= limit) begin
+        if (journal[k].stamp >= settled_stamp) begin
           if (journal[k].is_attr) begin
             for (int j = 0; j < 8; j++) begin
               attribute_known[8 * journal[k].index + j] = 0;

@@ -8,6 +8,9 @@ module columbine_hb_tb;
   localparam int PP = 0;
   localparam int EX = 1;
 
+  // shortest reset in test mode, in scan_clk edges with scan_en low
+  localparam int TEST_RESET_EDGES = 4;
+
   // ready patterns of a stream
   localparam int READY_ON = 0;
   localparam int READY_OFF = 1;
@@ -96,6 +99,7 @@ module columbine_hb_tb;
   longint  pass_start[$];
   longint  words_taken;
   longint  data_words_taken;
+  longint  last_word_cycle;
   longint  last_progress_cycle;
 
   // the four-state run judges every control output, not only the handshakes
@@ -113,6 +117,20 @@ module columbine_hb_tb;
 
   // random words and readies while the block runs on scan_clk
   bit      test_traffic;
+
+  // inputs that a run drives itself, and a stopped clk
+  bit      manual_inputs;
+  bit      clk_stopped;
+
+  // Watches on the reset's ports. Set at their declaration, because a port
+  // can move at time 0, before the main block runs.
+  bit      quiet_watch = 1'b0;
+  bit      zero_watch = 1'b0;
+  string   watch_where;
+
+  // scan_clk edges in test mode, and those with rst_n low and scan_en low
+  int      test_edges;
+  int      test_reset_edges;
 
   // beats taken in test mode, and the first of them
   int            test_beats [2];
@@ -204,7 +222,7 @@ module columbine_hb_tb;
   endfunction
 
   function automatic void drive_inputs();
-    if (test_traffic) begin
+    if (test_traffic || manual_inputs) begin
       return;
     end
     drive_bus();
@@ -349,6 +367,7 @@ module columbine_hb_tb;
     // the test clock runs every group in test mode
     if (test_mode !== 1'b0) begin
       reset_seen = 0;
+      reset_edges = 0;
       return;
     end
 
@@ -426,6 +445,7 @@ module columbine_hb_tb;
       model.take(in_tag, in_data, cycle);
       bus_taken = 1;
       words_taken++;
+      last_word_cycle = cycle;
       if (in_tag <= 3'd3) begin
         data_words_taken++;
       end
@@ -459,7 +479,7 @@ module columbine_hb_tb;
     forever begin
       #(half_ns);
       sample_edge();
-      clk = 1'b1;
+      clk = !clk_stopped;
       #(half_ns);
       clk = 1'b0;
       drive_inputs();
@@ -548,6 +568,84 @@ module columbine_hb_tb;
                           $realtime - scan_en_change_time));
     end
   end
+
+  // test-mode reset length: 6 scan_clk edges with scan_en low
+
+  always @(posedge scan_clk) begin
+    if (test_mode === 1'b1) begin
+      test_edges++;
+      if (scan_en === 1'b0 && rst_n === 1'b0) begin
+        test_reset_edges++;
+      end
+    end
+  end
+
+  always @(posedge rst_n) begin
+    if (test_mode === 1'b1 && test_reset_edges > 0 && test_reset_edges < TEST_RESET_EDGES) begin
+      fail($sformatf("bench error: reset held for %0d scan_clk edges in test mode", test_reset_edges));
+    end
+    test_reset_edges = 0;
+  end
+
+  // reset's ports: quiet between clock edges, or held at 0
+
+  function automatic logic [3:0] reset_ports();
+    return {in_ready, pp_valid, ex_valid, ex_pass_done};
+  endfunction
+
+  function automatic string ports_text(logic [3:0] value);
+    return $sformatf("in_ready %b pp_valid %b ex_valid %b ex_pass_done %b", value[3], value[2], value[1],
+                     value[0]);
+  endfunction
+
+  always @(in_ready or pp_valid or ex_valid or ex_pass_done) begin
+    if (quiet_watch) begin
+      fail($sformatf("%s: port moved between clock edges, rst_n %b, now %s", watch_where, rst_n,
+                     ports_text(reset_ports())));
+    end
+    if (zero_watch && reset_ports() !== 4'b0000) begin
+      fail($sformatf("%s: port active with rst_n held low, %s", watch_where, ports_text(reset_ports())));
+    end
+  end
+
+  // Compare the ports with their value before rst_n moved
+  function automatic void expect_ports(logic [3:0] expected, string where, string when);
+    if (reset_ports() !== expected) begin
+      fail($sformatf("%s: %s, %s, expected %s", where, when, ports_text(reset_ports()), ports_text(expected)));
+    end
+  endfunction
+
+  // Set rst_n between two clock edges, the next of which comes in
+  // until_edge_ns, and see that no port moves before that edge
+  task automatic set_reset_between_edges(logic value, string where, real until_edge_ns);
+    logic [3:0] earlier;
+    earlier = reset_ports();
+    watch_where = where;
+    quiet_watch = 1;
+    rst_n = value;
+    #0.02;
+    expect_ports(earlier, where, "20 ps after rst_n moved");
+    #(until_edge_ns - 0.04);
+    expect_ports(earlier, where, "just before the next clock edge");
+    quiet_watch = 0;
+    #0.02;
+  endtask
+
+  // Pulse rst_n low between two clock edges
+  task automatic pulse_reset_between_edges(string where, real low_ns);
+    logic [3:0] earlier;
+    earlier = reset_ports();
+    watch_where = where;
+    quiet_watch = 1;
+    rst_n = 1'b0;
+    #0.02;
+    expect_ports(earlier, where, "20 ps into a low pulse of rst_n");
+    #(low_ns - 0.02);
+    rst_n = 1'b1;
+    #0.02;
+    expect_ports(earlier, where, "20 ps after a low pulse of rst_n");
+    quiet_watch = 0;
+  endtask
 
   // runs
 
@@ -901,7 +999,7 @@ module columbine_hb_tb;
   // edges that a reset in test mode must last
   task automatic check_test_reset();
     rst_n = 1'b0;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < TEST_RESET_EDGES; k++) begin
       scan_pulses(1);
       if (in_ready !== 1'b0 || pp_valid !== 1'b0 || ex_valid !== 1'b0 || ex_pass_done !== 1'b0) begin
         fail($sformatf("port active %0d scan_clk edges into a reset in test mode: in_ready %b pp_valid %b ex_valid %b ex_pass_done %b",
@@ -910,20 +1008,25 @@ module columbine_hb_tb;
     end
   endtask
 
-  // Release the reset in test mode and time in_ready. The bypass leaves the
-  // synchronizer's output register, the distribution register and the
-  // register behind in_ready between rst_n and the port, so in_ready must
-  // rise after the third scan_clk edge.
+  // Release the reset in test mode and time in_ready. rst_n is registered
+  // on a scan_clk edge, then passes the distribution register and the
+  // register behind in_ready, so in_ready must rise after the third edge.
+  function automatic void check_test_in_ready(int edges);
+    if (edges <= 2 && in_ready !== 1'b0) begin
+      fail($sformatf("in_ready %b after scan_clk edge %0d with rst_n high in test mode, before the third",
+                     in_ready, edges));
+    end
+    if (edges >= 3 && in_ready !== 1'b1) begin
+      fail($sformatf("in_ready %b after scan_clk edge %0d with rst_n high in test mode", in_ready, edges));
+    end
+  endfunction
+
   task automatic check_test_release(int count);
     rst_n = 1'b1;
     for (int k = 1; k <= count; k++) begin
       scan_pulses(1);
-      if (k <= 2 && in_ready !== 1'b0) begin
-        fail($sformatf("in_ready %b after scan_clk edge %0d with rst_n high in test mode, before the third",
-                       in_ready, k));
-      end
-      if (k == 3 && in_ready !== 1'b1) begin
-        fail($sformatf("in_ready %b after the third scan_clk edge with rst_n high in test mode", in_ready));
+      if (k <= 3) begin
+        check_test_in_ready(k);
       end
     end
   endtask
@@ -1035,7 +1138,7 @@ module columbine_hb_tb;
 
     $display("test mode: leave with rst_n low");
     rst_n = 1'b0;
-    scan_pulses(3);
+    scan_pulses(TEST_RESET_EDGES);
     #1.0;
     test_mode = 1'b0;
     end_test_traffic();
@@ -1114,6 +1217,393 @@ module columbine_hb_tb;
     end
     gap_percent = 0;
     set_ready(READY_ON, READY_ON);
+  endtask
+
+  // Take the bus away from the queue and leave it idle
+  function automatic void bus_idle();
+    stim.queue.delete();
+    bus_busy = 0;
+    bus_taken = 0;
+    bus_hold = 1;
+    in_valid = 1'b0;
+  endfunction
+
+  // type whose scale entry the configuration rounds rewrite
+  localparam bit [5:0] HELD_TYPE = 6'd55;
+
+  // Offer LOAD_VEL words with an attribute row and a scale entry between
+  // them, and reset the block gap cycles after the last word taken. With
+  // both streams stalled the last writes wait behind words whose beats the
+  // reset throws away, and they must act all the same.
+  task automatic config_round(bit stalled, int gap, bit offer_through);
+    bit [31:0] old_scale;
+    longint    data_before;
+    int        settle;
+    int        latest;
+
+    old_scale = model.scale[HELD_TYPE];
+    data_before = data_words_taken;
+    if (stalled) begin
+      set_ready(READY_OFF, READY_OFF);
+    end else begin
+      set_ready(READY_ON, READY_ON);
+    end
+    cycles(2);
+
+    // offer words back to back
+    for (int k = 0; k < 40; k++) begin
+      bit [31:0] value;
+      value = $urandom();
+      if (value == old_scale) begin
+        value = ~value;
+      end
+      stim.send(3'd3, stim.velocity_word(STYLE_WIDE));
+      stim.send(3'd4, stim.typed_row_word(80 + k, HELD_TYPE));
+      stim.send(3'd4, stim.scale_word(HELD_TYPE, value));
+    end
+
+    // wait until the block stops taking words, or has taken them all
+    last_word_cycle = cycle;
+    settle = offer_through ? gap : 20;
+    if (stalled) begin
+      while (cycle - last_word_cycle < settle) begin
+        @(negedge clk);
+      end
+      if (stim.queue.size() == 0) begin
+        fail("bench error: the block took every word with both streams stalled");
+      end
+    end else begin
+      while (stim.queue.size() != 0 || bus_busy) begin
+        @(negedge clk);
+      end
+    end
+    if (!offer_through) begin
+      bus_idle();
+    end
+    while (cycle - last_word_cycle < gap) begin
+      @(negedge clk);
+    end
+
+    // find the last scale write taken
+    latest = -1;
+    foreach (model.journal[k]) begin
+      if (!model.journal[k].is_attr && model.journal[k].index == int'(HELD_TYPE)) begin
+        latest = k;
+      end
+    end
+    if (latest < 0 || model.scale[HELD_TYPE] == old_scale) begin
+      fail($sformatf("bench error: no write of scale entry %0d taken", HELD_TYPE));
+    end
+    $display("configreset: %0d data words taken, scale entry %0d = %h (was %h) written %0d cycles before rst_n falls",
+             data_words_taken - data_before, HELD_TYPE, model.scale[HELD_TYPE], old_scale,
+             cycle - model.journal[latest].stamp);
+
+    // reset, then reload the atoms whose beats were lost
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    bus_idle();
+    rst_n = 1'b1;
+    bus_hold = 0;
+    set_ready(READY_ON, READY_ON);
+    if (!model.scale_known[HELD_TYPE]) begin
+      fail("bench error: the model lost the scale write");
+    end
+    $display("configreset: LOAD_POS, LOAD_VEL and FORCE passes after the reset");
+    stim.send_pass(3'd2, STYLE_WIDE);
+    stim.send_pass(3'd3, STYLE_WIDE);
+    stim.send_pass(3'd0, STYLE_WIDE);
+    wait_idle(3000);
+  endtask
+
+  task automatic run_config_reset();
+    $display("configreset: configure with type %0d in every even atom, and load", HELD_TYPE);
+    stim.send_scales(STYLE_WIDE);
+    for (int r = 0; r < 128; r++) begin
+      stim.send(3'd4, stim.typed_row_word(r, HELD_TYPE));
+    end
+    stim.send_threshold(stim.random_threshold());
+    stim.send_pass(3'd2, STYLE_WIDE);
+    stim.send_pass(3'd3, STYLE_WIDE);
+    stim.send_pass(3'd0, STYLE_WIDE);
+    wait_idle(3000);
+
+    $display("configreset: both streams stalled, bus idle, reset 56 cycles after the last word");
+    config_round(1, 56, 0);
+    $display("configreset: both streams stalled, a word still offered, reset 10 cycles after the last word");
+    config_round(1, 10, 1);
+    $display("configreset: streams open, reset 56 cycles after the last word");
+    config_round(0, 56, 0);
+  endtask
+
+  // Lower rst_n in the middle of a clk cycle. No port may move before the
+  // third edge at which rst_n is seen low, and all four are 0 after it.
+  task automatic functional_reset(string where);
+    logic [3:0] earlier;
+    @(negedge clk);
+    #(half_ns / 4.0);
+    earlier = reset_ports();
+    if (earlier === 4'b0000) begin
+      fail($sformatf("bench error: %s: no port active before the reset", where));
+    end
+    set_reset_between_edges(1'b0, where, half_ns / 2.0);
+    for (int k = 1; k <= 3; k++) begin
+      @(negedge clk);
+      expect_ports((k < 3) ? earlier : 4'b0000, where, $sformatf("after clk edge %0d with rst_n low", k));
+    end
+    repeat (5) @(negedge clk);
+    bus_idle();
+    rst_n = 1'b1;
+    bus_hold = 0;
+    set_ready(READY_ON, READY_ON);
+    cycles(8);
+  endtask
+
+  // Assert the reset in test mode between two scan_clk edges and hold it;
+  // the ports are 0 after the first edge at which rst_n is seen low
+  task automatic test_reset_assert(string where, bit high_half);
+    if (high_half) begin
+      #2.5;
+      scan_clk = 1'b1;
+      #1.0;
+      set_reset_between_edges(1'b0, where, 1.5);
+      scan_clk = 1'b0;
+      scan_pulses(1);
+    end else begin
+      #1.0;
+      set_reset_between_edges(1'b0, where, 1.5);
+      scan_clk = 1'b1;
+      #2.5;
+      scan_clk = 1'b0;
+    end
+    expect_ports(4'b0000, where, "after the first scan_clk edge with rst_n low");
+    for (int k = 2; k <= TEST_RESET_EDGES; k++) begin
+      scan_pulses(1);
+      expect_ports(4'b0000, where, $sformatf("after scan_clk edge %0d with rst_n low", k));
+    end
+  endtask
+
+  // Release the reset in test mode between two scan_clk edges and time in_ready
+  task automatic test_reset_release(string where);
+    #1.0;
+    set_reset_between_edges(1'b1, where, 1.5);
+    scan_clk = 1'b1;
+    #2.5;
+    scan_clk = 1'b0;
+    for (int k = 1; k <= 4; k++) begin
+      if (k > 1) begin
+        scan_pulses(1);
+      end
+      check_test_in_ready(k);
+      if (pp_valid !== 1'b0 || ex_valid !== 1'b0 || ex_pass_done !== 1'b0) begin
+        fail($sformatf("%s: port active after scan_clk edge %0d with rst_n high: %s", where, k,
+                       ports_text(reset_ports())));
+      end
+    end
+  endtask
+
+  // Offer words of zero force in capture until a beat waits on each stream
+  task automatic fill_streams();
+    int periods;
+    pp_ready = 1'b0;
+    ex_ready = 1'b0;
+    in_tag = 3'd0;
+    in_data = '0;
+    in_valid = 1'b1;
+    periods = 0;
+    while (pp_valid !== 1'b1 || ex_valid !== 1'b1) begin
+      scan_pulses(1);
+      periods++;
+      if (periods > 64) begin
+        fail("bench error: no beat waiting on both streams after 64 scan_clk periods");
+      end
+    end
+    in_valid = 1'b0;
+    scan_pulses(2);
+  endtask
+
+  task automatic run_test_reset();
+    int active;
+    int periods;
+    int sent;
+
+    $display("testreset: configure and load");
+    stim.setup_all(STYLE_WIDE, stim.random_threshold());
+    wait_idle(3000);
+
+    // functional mode
+    $display("testreset: functional reset in mid-cycle, readies open, bus idle");
+    functional_reset("functional reset, readies open");
+
+    $display("testreset: functional reset in mid-cycle, a beat waiting on each stalled stream");
+    set_ready(READY_OFF, READY_OFF);
+    stim.send_pass(3'd0, STYLE_WIDE);
+    last_word_cycle = cycle;
+    while (cycle - last_word_cycle < 20) begin
+      @(negedge clk);
+    end
+    bus_idle();
+    cycles(2);
+    if (pp_valid !== 1'b1 || ex_valid !== 1'b1) begin
+      fail("bench error: no beat waiting with both streams stalled");
+    end
+    functional_reset("functional reset, streams stalled");
+
+    $display("testreset: functional reset in the cycle of ex_pass_done");
+    stim.send_pass(3'd0, STYLE_WIDE);
+    @(posedge ex_pass_done);
+    #(half_ns / 4.0);
+    if (ex_pass_done !== 1'b1) begin
+      fail("bench error: ex_pass_done not high in its cycle");
+    end
+    set_reset_between_edges(1'b0, "functional reset with ex_pass_done high", half_ns);
+    repeat (8) @(negedge clk);
+    bus_idle();
+    rst_n = 1'b1;
+    bus_hold = 0;
+    cycles(8);
+
+    // reset the stagger loop, which needs scan_clk edges with test_mode low
+    scan_pulses(4);
+
+    $display("testreset: test_mode rises with rst_n held low");
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    watch_where = "test_mode rising with rst_n low";
+    zero_watch = 1;
+    expect_ports(4'b0000, watch_where, "before test_mode rises");
+    manual_inputs = 1;
+    in_valid = 1'b0;
+    pp_ready = 1'b1;
+    ex_ready = 1'b1;
+    #(half_ns / 4.0);
+    test_mode = 1'b1;
+    test_edges = 0;
+    model.test_session();
+    scan_pulses(TEST_RESET_EDGES);
+    zero_watch = 0;
+
+    // release, and time in_ready only at the later releases
+    #1.0;
+    set_reset_between_edges(1'b1, "release in capture after test_mode rose", 1.5);
+    scan_clk = 1'b1;
+    #2.5;
+    scan_clk = 1'b0;
+    scan_pulses(4);
+
+    $display("testreset: capture with clk stopped, readies open, rst_n pulses between scan_clk edges");
+    clk_stopped = 1;
+    #1.0;
+    pulse_reset_between_edges("capture, 20 ps pulse of rst_n", 0.02);
+    #1.46;
+    scan_clk = 1'b1;
+    #2.5;
+    scan_clk = 1'b0;
+    #1.0;
+    pulse_reset_between_edges("capture, rst_n low for 1 ns in the low half", 1.0);
+    #0.48;
+    scan_clk = 1'b1;
+    #1.0;
+    pulse_reset_between_edges("capture, rst_n low for 1 ns in the high half", 1.0);
+    #0.48;
+    scan_clk = 1'b0;
+    scan_pulses(2);
+    expect_ports(4'b1000, "capture after rst_n pulses", "two scan_clk edges later");
+
+    $display("testreset: capture with clk stopped, rst_n falls in the low half with a beat waiting");
+    fill_streams();
+    test_reset_assert("capture, rst_n falls in the low half, clk stopped", 0);
+    pp_ready = 1'b1;
+    ex_ready = 1'b1;
+    test_reset_release("release in capture, clk stopped");
+    clk_stopped = 0;
+
+    $display("testreset: capture with clk running, rst_n falls in the high half with a beat waiting");
+    fill_streams();
+    test_reset_assert("capture, rst_n falls in the high half, clk running", 1);
+    pp_ready = 1'b1;
+    ex_ready = 1'b1;
+    test_reset_release("release in capture, clk running");
+
+    $display("testreset: capture, rst_n falls in the cycle of ex_pass_done");
+    in_tag = 3'd0;
+    in_data = '0;
+    sent = 0;
+    periods = 0;
+    forever begin
+      in_valid = (sent < 128);
+      #2.5;
+      if (in_valid === 1'b1 && in_ready === 1'b1) begin
+        sent++;
+      end
+      scan_clk = 1'b1;
+      #1.0;
+      if (ex_pass_done === 1'b1) begin
+        break;
+      end
+      #1.5;
+      scan_clk = 1'b0;
+      periods++;
+      if (periods > 400) begin
+        fail($sformatf("ex_pass_done missing in capture after %0d words and %0d scan_clk periods", sent,
+                       periods));
+      end
+    end
+    in_valid = 1'b0;
+    set_reset_between_edges(1'b0, "capture, rst_n falls with ex_pass_done high", 1.5);
+    scan_clk = 1'b0;
+    for (int k = 1; k <= TEST_RESET_EDGES; k++) begin
+      scan_pulses(1);
+      expect_ports(4'b0000, "capture, reset from the cycle of ex_pass_done",
+                   $sformatf("after scan_clk edge %0d with rst_n low", k));
+    end
+    test_reset_release("release after the reset from ex_pass_done");
+
+    // shift only after the calibration window
+    while (test_edges < 520) begin
+      scan_pulses(1);
+    end
+    $display("testreset: shift with random words and readies, rst_n pulses between the edges");
+    test_traffic = 1;
+    scan_enable(1'b1);
+    active = 0;
+    for (int k = 0; k < 64; k++) begin
+      #1.0;
+      if (reset_ports() !== 4'b0000) begin
+        active++;
+      end
+      pulse_reset_between_edges($sformatf("shift, rst_n pulse %0d", k), 0.02);
+      #1.46;
+      scan_clk = 1'b1;
+      #2.5;
+      scan_clk = 1'b0;
+      drive_test_traffic();
+    end
+    scan_enable(1'b0);
+    scan_pulses(2);
+    end_test_traffic();
+    if (active == 0) begin
+      fail("bench error: no port active at any pulse of rst_n in shift");
+    end
+    $display("testreset: %0d of 64 pulses in shift with a port active", active);
+
+    $display("testreset: test_mode falls with rst_n held low");
+    manual_inputs = 1;
+    test_reset_assert("capture, reset before leaving test mode", 0);
+    watch_where = "test_mode falling with rst_n low";
+    zero_watch = 1;
+    #1.0;
+    @(negedge clk);
+    #(half_ns / 4.0);
+    test_mode = 1'b0;
+    manual_inputs = 0;
+    repeat (8) @(negedge clk);
+    zero_watch = 0;
+    rst_n = 1'b1;
+
+    $display("testreset: configure and run passes after the test session");
+    stim.reload();
+    wait_idle(4000);
   endtask
 
   // Break the scan_en rule once: the assertion must fire
@@ -1196,6 +1686,12 @@ module columbine_hb_tb;
     reset_seen = 0;
     released_once = 0;
     test_traffic = 0;
+    manual_inputs = 0;
+    clk_stopped = 0;
+    watch_where = "";
+    test_edges = 0;
+    test_reset_edges = 0;
+    last_word_cycle = 0;
     for (int s = 0; s < 2; s++) begin
       held[s] = 0;
       held_data[s] = '0;
@@ -1265,6 +1761,8 @@ module columbine_hb_tb;
       "workload": run_workload();
       "testmode": run_test_mode();
       "scanrule": run_scan_rule();
+      "configreset": run_config_reset();
+      "testreset": run_test_reset();
       "mixed": run_mixed();
       "flags": run_flags();
       "fourstate": begin

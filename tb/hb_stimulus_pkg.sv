@@ -124,6 +124,16 @@ package hb_stimulus_pkg;
       return word;
     endfunction
 
+    // Attribute row whose even atoms all take one type
+    function bit [767:0] typed_row_word(int row, bit [5:0] atom_type);
+      bit [767:0] word;
+      word = row_word(row, 63);
+      for (int j = 0; j < 8; j += 2) begin
+        word[32 * j + 32 + 18 +: 6] = atom_type;
+      end
+      return word;
+    endfunction
+
     function bit [63:0] random_threshold();
       case ($urandom_range(5))
         0: return 64'd0;
