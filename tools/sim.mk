@@ -61,7 +61,8 @@ bench-lanes1: $(BENCH_BUILD)/files.f
 	$(BENCH_RUNNER) $(BENCH_BUILD)/lanes1 pass $(POPPY_BENCH) +define+HB_LANES=1 \
 	  +period_ns=$(BENCH_PERIOD_NS) < tests/lanes1/runs.txt
 
-# Four-state reset then traffic: no control output unknown once reset has acted
+# Four-state runs: reset then traffic with every control output known, and
+# runs that the twelve of the sign-off bench leave out
 bench-fourstate: $(BENCH_BUILD)/files.f
 	$(BENCH_RUNNER) $(BENCH_BUILD)/fourstate pass $(POPPY_BENCH) \
 	  +period_ns=$(BENCH_PERIOD_NS) < tests/fourstate/runs.txt
