@@ -1,60 +1,75 @@
 # Lockup latch taps on the routed layout
 
-# Each tap buffer of the lockup clocks drives the long wire from its branch
-# to the latches' leaf buffer beside a partition's scan pins. A BUFx4 there
-# left 59 ps of slew at the leaf, whose delay then clocked the latches late:
-# on run t39 the flow's constraints read the latch to u_part1/scan_in[1] at
-# -0.2 ps at SS, which the repair cannot mend on the data side. BUFx12f taps
-# take that path to +31.8 ps with the same wires. The taps are swapped on the
-# routed layout, placed with every other cell locked, and their nets routed
-# again. An earlier latch clock also widens hold at the latches' inputs.
-set tap_cell BUFx12f_ASAP7_75t_R
-set tap_master [[ord::get_db] findMaster $tap_cell]
-set taps {}
-foreach inst [$block getInsts] {
-  if {[string match lockup_tap* [$inst getName]] && [[$inst getMaster] getName] ne $tap_cell} {
-    lappend taps $inst
-  }
-}
-puts "lockup_taps.tcl: [llength $taps] tap buffers to swap for $tap_cell"
+# Each lockup latch into a partition is clocked from a tap buffer beside a
+# net of its group's branch, chosen at the tree from placement estimates.
+# Once routed, the functional clock can reach the latches so late that the
+# half-cycle path from a latch to the partition's scan pin misses: on run
+# t39 scan_lockup_u_part1_in_1 to u_part1/scan_in[1] read -0.2 ps at SS in
+# the flow's constraints, and the repair cannot mend it on its data side. A
+# tap whose latches miss by less than tap_margin is fed from the next net up
+# the branch, through a non-inverting buffer's input, and both nets are
+# routed again. An earlier latch clock also widens hold at the latches'
+# inputs, and in shift the latches hold their bit for half a period anyway.
+set tap_margin 5.0
 
-if {[llength $taps]} {
-  global_route -start_incremental
-
-  # Swap the taps and place them with every other cell held
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+proc tap_slack {tap} {
+  set worst ""
+  foreach path [find_timing_paths -from [get_cells scan_lockup_*] -path_delay max \
+    -group_path_count 1000 -endpoint_path_count 1] {
+    set latch [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+    set clock_net [[[[ord::get_db_block] findInst $latch] findITerm CLK] getNet]
+    set leaf [[$clock_net getFirstOutput] getInst]
+    set tap_net [[$leaf findITerm A] getNet]
+    if {[[[$tap_net getFirstOutput] getInst] getName] ne [$tap getName]} continue
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
     }
   }
-  foreach inst $taps {
-    $inst swapMaster $tap_master
-    $inst setPlacementStatus PLACED
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
+  return $worst
+}
 
-  # Route the taps' nets again
-  set nets {}
-  foreach inst $taps {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      lappend nets $net
+set moves {}
+foreach tap [$block getInsts] {
+  if {![string match lockup_tap* [$tap getName]]} continue
+  set slack [tap_slack $tap]
+  if {$slack eq ""} {
+    utl::error FLW 981 "lockup_taps.tcl: no timed path from the latches of [$tap getName]"
+  }
+  set input [$tap findITerm A]
+  set branch [$input getNet]
+  set driver [[$branch getFirstOutput] getInst]
+  if {$slack >= $tap_margin} {
+    puts [format "lockup_taps.tcl: %s on %s, latches' worst setup %.1f ps, kept" [$tap getName] [$branch getName] $slack]
+    continue
+  }
+  if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+    utl::error FLW 982 "lockup_taps.tcl: [$branch getName] is not driven by a buffer, so [$tap getName] has no net above it"
+  }
+  set above [[$driver findITerm A] getNet]
+  lappend moves [list $tap $input $branch $above $slack]
+}
+
+if {[llength $moves]} {
+  global_route -start_incremental
+  foreach move $moves {
+    lassign $move tap input branch above slack
+    foreach net [list $branch $above] {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
-    lassign [$inst getLocation] x y
-    puts [format "lockup_taps.tcl: %s now %s at (%.3f, %.3f) um" [$inst getName] $tap_cell \
-      [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    $input disconnect
+    $input connect $above
+    puts [format "lockup_taps.tcl: %s from %s to %s, latches' worst setup %.1f ps before" \
+      [$tap getName] [$branch getName] [$above getName] $slack]
   }
   global_route -end_incremental
   detailed_route -verbose 0
-  puts "lockup_taps.tcl: [llength $nets] nets routed again"
+  extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES)
+  foreach move $moves {
+    set tap [lindex $move 0]
+    puts [format "lockup_taps.tcl: %s, latches' worst setup %.1f ps after" [$tap getName] [tap_slack $tap]]
+  }
 }
