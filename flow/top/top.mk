@@ -121,7 +121,7 @@ route-top: $(TOP_RESULTS)/5_route.odb
 # count the budgets from a register near the mean, whose shared tree gives
 # some port paths a credit that sign-off does not (tools/hooks/top_eco.tcl).
 # The session routes what it changed; the layout goes on to the final stage.
-TOP_ECO_HOOKS := tools/hooks/top_eco.tcl flow/top/lockup_taps.tcl $(TOP_SDC_FILES)
+TOP_ECO_HOOKS := tools/hooks/top_eco.tcl flow/top/lockup_taps.tcl flow/top/shift_trim.tcl $(TOP_SDC_FILES)
 top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
 top_eco = ECO_CORNER=$(1) ECO_LIBS="$(2)" ECO_ODB=$(abspath $(3)) ECO_OUT=$(abspath $(4)) \
   ECO_SDC=$(abspath $(TOP_SDC)) ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
