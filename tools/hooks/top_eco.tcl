@@ -56,8 +56,10 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Swap the lockup latches' tap buffers and route their nets again
+# Move the lockup taps that miss, and trim the shift balance, routing the
+# nets they change again
 source [file join [file dirname [info script]] .. .. flow top lockup_taps.tcl]
+source [file join [file dirname [info script]] .. .. flow top shift_trim.tcl]
 
 set extract [list -ext_model_file $::env(ECO_RULES)]
 proc eco_slack {when} {
