@@ -47,6 +47,7 @@ foreach {group target} $trim_targets {
       }
     }
     lappend removed [$buffer getName]
+    $buffer setDoNotTouch 0
     odb::dbInst_destroy $buffer
     $input connect $feed
     odb::dbNet_destroy $net
