@@ -39,8 +39,11 @@ foreach {group target} $trim_targets {
     }
     set feed [[$buffer findITerm A] getNet]
 
-    # Join the multiplexer to the buffer's input net and drop the buffer
+    # Join the multiplexer to the buffer's input net and drop the buffer.
+    # The hub's cells and the balance buffers are kept from repairs, so
+    # they are freed for the edit alone.
     foreach wired [list $net $feed] {
+      $wired setDoNotTouch 0
       set wire [$wired getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -49,7 +52,10 @@ foreach {group target} $trim_targets {
     lappend removed [$buffer getName]
     $buffer setDoNotTouch 0
     odb::dbInst_destroy $buffer
+    set kept [$mux isDoNotTouch]
+    $mux setDoNotTouch 0
     $input connect $feed
+    $mux setDoNotTouch $kept
     odb::dbNet_destroy $net
     estimate_parasitics -placement
   }
