@@ -7,10 +7,11 @@
 # and 59.7 ps at TT and 57.9 ps at FF, while t38 had +15.3 ps. This script
 # takes buffers out of the group's balance chain, the one next to the
 # bypass multiplexer first, until that pin is trim_target ps earlier at the
-# slow corner, and routes the nets it joined again. Only the staggered
-# input of the multiplexer moves, so capture mode and the functional clock
-# keep their trees.
-set trim_targets {top_b 25.0}
+# slow corner by placement estimates, and routes the nets it joined again.
+# Only the staggered input of the multiplexer moves, so capture mode and
+# the functional clock keep their trees. The target brings top B's slot to
+# about 40 ps late at SS, and the scan clock's other corners follow by less.
+set trim_targets {top_b 45.0}
 
 proc trim_arrival {pin_name} {
   set time [get_property [sta::find_pin $pin_name] arrival_max_rise]
@@ -27,6 +28,7 @@ foreach {group target} $trim_targets {
   }
   set pin_name "u_hub.u_bypass_${group}.u_path1/A"
   set input [$mux findITerm A]
+  estimate_parasitics -placement
   set before [trim_arrival $pin_name]
   set removed {}
   global_route -start_incremental
@@ -61,7 +63,7 @@ foreach {group target} $trim_targets {
   }
   global_route -end_incremental
   detailed_route -verbose 0
-  extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES)
-  puts [format "shift_trim.tcl: %s %.1f ps earlier at the slow corner without %s" \
+  puts [format "shift_trim.tcl: %s %.1f ps earlier at the slow corner by estimate without %s" \
     $pin_name [expr {$before - [trim_arrival $pin_name]}] [join $removed ", "]]
+  extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES)
 }
