@@ -182,9 +182,13 @@ what has been run, on the commit that the README names.
      - medium
      - The interface now says that such words, and CONFIG words taken up
        to 8 cycles before ``rst_n`` falls, may or may not act, and that you
-       write that configuration again after the reset.
+       write that configuration again after the reset. Every CONFIG word
+       taken earlier acts, also one still waiting behind stalled streams,
+       because the reset writes the waiting CONFIG words before it clears
+       the input side.
      - Testbench runs ``reset`` and ``mixed``, whose model treats those
-       words as undefined.
+       words as undefined, and ``configreset``, whose model expects every
+       earlier write.
      - passes
    * - R11
      - The ``pp`` skid does not shorten the ``pp_ready`` path. The protocol
