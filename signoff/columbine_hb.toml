@@ -800,70 +800,70 @@ sources.VSS = [
 # check holds them to the port register window in func.
 [[timing.offset]]
 name = [
-  "u_scale.g_entry[44].u_entry.q[25]$_DFF_P_",
-  "u_scale.g_entry[44].u_entry.q[30]$_DFF_P_",
-  "u_scale.g_entry[40].u_entry.q[30]$_DFF_P_",
-  "u_scale.g_entry[45].u_entry.q[24]$_DFF_P_",
-  "u_scale.g_entry[44].u_entry.q[24]$_DFF_P_",
-  "u_scale.g_entry[44].u_entry.q[22]$_DFF_P_",
-  "u_scale.g_entry[20].u_entry.q[22]$_DFF_P_",
-  "u_scale.g_entry[35].u_entry.q[2]$_DFF_P_",
-  "u_scale.g_entry[45].u_entry.q[2]$_DFF_P_",
-  "u_scale.g_entry[42].u_entry.q[1]$_DFF_P_",
-  "u_scale.g_entry[46].u_entry.q[1]$_DFF_P_",
-  "u_scale.g_entry[45].u_entry.q[6]$_DFF_P_",
-  "u_scale.g_entry[40].u_entry.q[5]$_DFF_P_",
-  "g_part[2].u_dist.frc_kind[0]$_DFFE_PP_",
-  "g_part[2].u_dist.frc_kind[2]$_DFFE_PP_",
-  "u_record.g_chunk[5].u_data.q[55]$_DFF_P_",
-  "u_record.g_chunk[4].u_data.q[47]$_DFF_P_",
-  "u_record.g_chunk[5].u_data.q[91]$_DFF_P_",
-  "u_record.g_chunk[5].u_data.q[92]$_DFF_P_",
-  "u_record.g_chunk[7].u_data.q[90]$_DFF_P_",
-  "u_record.g_chunk[7].u_data.q[65]$_DFF_P_",
-  "u_record.g_chunk[6].u_data.q[80]$_DFF_P_",
-  "u_record.g_chunk[7].u_data.q[60]$_DFF_P_",
-  "g_part[3].u_dist.frc_word[3]$_DFFE_PP_",
-  "g_part[3].u_dist.frc_word[0]$_DFFE_PP_",
-  "u_record.g_chunk[7].u_data.q[32]$_DFF_P_",
-  "u_record.g_chunk[7].u_data.q[35]$_DFF_P_",
-  "u_record.g_chunk[7].u_data.q[37]$_DFF_P_",
-  "u_record.g_chunk[6].u_data.q[36]$_DFF_P_",
-  "u_record.g_chunk[7].u_data.q[19]$_DFF_P_",
-  "u_record.g_chunk[7].u_data.q[1]$_DFF_P_",
-  "g_part[3].u_dist.u_data.q[97]$_DFF_P_",
-  "u_output.u_pp_port.u_port/q[1]$_DFFE_PP_",
-  "u_output.u_pp_port.u_port/q[232]$_DFFE_PP_",
-  "u_output.u_pp_port.u_port/q[233]$_DFFE_PP_",
-  "u_output.u_pp_port.stage_data[517]$_DFFE_PP_",
-  "u_output.u_pp_port.u_spare/q[558]$_DFFE_PP_",
-  "u_output.u_pp_port.u_port/q[184]$_DFFE_PP_",
-  "u_output.u_pp_port.u_port/q[701]$_DFFE_PP_",
-  "u_output.u_pp_port.u_port/q[100]$_DFFE_PP_",
-  "u_output.u_pp_port.u_port/q[588]$_DFFE_PP_",
-  "u_output.u_pp_port.u_port/q[604]$_DFFE_PP_",
-  "u_output.u_pp_port.u_spare/q[608]$_DFFE_PP_",
-  "u_output.u_pp_port.stage_data[576]$_DFFE_PP_",
-  "u_output.u_pp_port.u_port/q[745]$_DFFE_PP_",
-  "u_output.u_pp_port.u_port/q[842]$_DFFE_PP_",
-  "u_output.u_pp_port.u_port/q[844]$_DFFE_PP_",
-  "u_output.u_pp_port.u_port/q[946]$_DFFE_PP_",
-  "u_output.u_pp_port.u_spare/q[948]$_DFFE_PP_",
-  "u_output.u_pp_port.u_spare/q[896]$_DFFE_PP_",
-  "u_output.u_pp_port.u_spare/q[802]$_DFFE_PP_",
-  "u_output.u_pp_port.u_port/q[407]$_DFFE_PP_",
-  "u_output.g_entry[2].g_chunk[7].u_entry.q[8]$_DFF_P_",
-  "u_output.u_pp_port.u_port/q[260]$_DFFE_PP_",
+  "u_scale.g_entry[8].u_entry.q[19]$_DFF_P_",
+  "u_scale.g_entry[4].u_entry.q[8]$_DFF_P_",
+  "u_scale.g_entry[5].u_entry.q[8]$_DFF_P_",
+  "u_scale.g_entry[19].u_entry.q[14]$_DFF_P_",
+  "u_scale.g_entry[16].u_entry.q[14]$_DFF_P_",
+  "u_scale.g_entry[4].u_entry.q[9]$_DFF_P_",
+  "u_scale.g_entry[0].u_entry.q[9]$_DFF_P_",
+  "u_scale.g_entry[5].u_entry.q[15]$_DFF_P_",
+  "u_scale.g_entry[3].u_entry.q[15]$_DFF_P_",
+  "u_scale.g_entry[4].u_entry.q[24]$_DFF_P_",
+  "u_scale.g_entry[3].u_entry.q[24]$_DFF_P_",
+  "g_part[2].u_dist.u_data.q[99]$_DFF_P_",
+  "u_slot2.g_chunk[2].u_data.q[105]$_DFF_P_",
+  "g_part[2].u_dist.frc_word[1]$_DFFE_PP_",
+  "g_part[2].u_dist.frc_word[2]$_DFFE_PP_",
+  "u_record.g_chunk[4].u_data.q[51]$_DFF_P_",
+  "u_record.g_chunk[4].u_data.q[65]$_DFF_P_",
+  "u_record.g_chunk[5].u_data.q[81]$_DFF_P_",
+  "u_record.g_chunk[5].u_data.q[95]$_DFF_P_",
+  "u_record.g_chunk[7].u_data.q[70]$_DFF_P_",
+  "u_record.g_chunk[7].u_data.q[81]$_DFF_P_",
+  "u_record.g_chunk[7].u_data.q[66]$_DFF_P_",
+  "u_record.g_chunk[7].u_data.q[41]$_DFF_P_",
+  "g_part[3].u_dist.frc_kind[0]$_DFFE_PP_",
+  "u_record.g_chunk[7].u_data.q[45]$_DFF_P_",
+  "u_record.g_chunk[6].u_data.q[38]$_DFF_P_",
+  "u_record.g_chunk[6].u_data.q[104]$_DFF_P_",
+  "u_record.g_chunk[6].u_data.q[33]$_DFF_P_",
+  "u_record.g_chunk[7].u_data.q[33]$_DFF_P_",
+  "u_record.g_chunk[7].u_data.q[0]$_DFF_P_",
+  "u_record.g_chunk[6].u_data.q[27]$_DFF_P_",
+  "g_part[3].u_dist.u_data.q[96]$_DFF_P_",
+  "u_output.u_pp_port.u_port/q[3]$_DFFE_PP_",
+  "u_output.u_pp_port.u_port/q[567]$_DFFE_PP_",
+  "u_output.u_pp_port.u_port/q[575]$_DFFE_PP_",
+  "u_output.u_pp_port.stage_data[661]$_DFFE_PP_",
+  "u_output.u_pp_port.u_port/q[175]$_DFFE_PP_",
+  "u_output.u_pp_port.u_port/q[190]$_DFFE_PP_",
+  "u_output.u_pp_port.u_spare/q[678]$_DFFE_PP_",
+  "u_output.u_pp_port.u_port/q[609]$_DFFE_PP_",
+  "u_output.u_pp_port.u_port/q[75]$_DFFE_PP_",
+  "u_output.u_pp_port.u_port/q[95]$_DFFE_PP_",
+  "u_output.u_pp_port.u_spare/q[632]$_DFFE_PP_",
+  "u_output.u_pp_port.stage_data[604]$_DFFE_PP_",
+  "u_output.u_pp_port.u_port/q[199]$_DFFE_PP_",
+  "u_output.u_pp_port.u_port/q[857]$_DFFE_PP_",
+  "u_output.u_pp_port.u_port/q[375]$_DFFE_PP_",
+  "u_output.g_entry[2].g_chunk[7].u_entry.q[73]$_DFF_P_",
+  "u_output.u_pp_port.u_spare/q[951]$_DFFE_PP_",
+  "u_output.u_pp_port.u_port/q[924]$_DFFE_PP_",
+  "u_output.u_ex_port.stage_data[954]$_DFFE_PP_",
+  "u_output.u_pp_port.u_port/q[397]$_DFFE_PP_",
+  "u_output.u_pp_port.u_spare/q[907]$_DFFE_PP_",
   "u_output.u_pp_port.u_port/q[901]$_DFFE_PP_",
-  "u_output.u_pp_port.u_port/q[796]$_DFFE_PP_",
-  "u_output.u_pp_port.u_port/q[775]$_DFFE_PP_",
-  "u_output.u_ex_port.u_port/q[942]$_DFFE_PP_",
-  "u_output.u_ex_port.u_port/q[936]$_DFFE_PP_",
+  "u_output.u_ex_port.stage_data[948]$_DFFE_PP_",
+  "u_output.u_ex_port.stage_data[943]$_DFFE_PP_",
+  "u_output.u_pp_port.u_port/q[792]$_DFFE_PP_",
+  "u_output.u_ex_port.u_spare/q[941]$_DFFE_PP_",
+  "u_output.u_ex_port.u_port/q[931]$_DFFE_PP_",
   "u_output.u_ex_port.u_port/q[990]$_DFFE_PP_",
-  "u_output.u_ex_port.u_port/q[971]$_DFFE_PP_",
-  "u_output.u_ex_port.u_port/q[1022]$_DFFE_PP_",
-  "u_output.u_ex_port.u_port/q[922]$_DFFE_PP_",
-  "u_output.u_ex_port.u_spare/q[967]$_DFFE_PP_"
+  "u_output.u_ex_port.u_port/q[937]$_DFFE_PP_",
+  "u_output.u_ex_port.u_port/q[950]$_DFFE_PP_",
+  "u_output.u_ex_port.u_port/q[932]$_DFFE_PP_",
+  "u_output.u_ex_port.u_spare/q[989]$_DFFE_PP_",
 ]
 reason = "scan port registers of the two top shift groups, clocked in slots 1 and 4 of the stagger, 2.5 ns apart"
 
