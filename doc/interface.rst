@@ -286,8 +286,8 @@ the supply current of the tester's shift. In capture every group takes
 reset or none, so the reset plays no part in shift. The reset synchronizer is
 bypassed in test mode, so ``rst_n`` acts on the next ``scan_clk`` edge, where
 the synchronizer's output register takes it. It reaches no port through
-logic alone, so nothing changes between ``scan_clk`` edges, and in shift it
-has no effect on the ports. With ``scan_en`` low, ``in_ready``, ``pp_valid``,
+logic alone, so a change of ``rst_n`` shows on no port before the next
+``scan_clk`` edge, and in shift it has no effect on the ports. With ``scan_en`` low, ``in_ready``, ``pp_valid``,
 ``ex_valid`` and ``ex_pass_done`` are 0 after the first ``scan_clk`` edge at
 which ``rst_n`` is seen low. A reset in test mode must last at least four
 ``scan_clk`` edges with ``scan_en`` low, and it clears the words in flight
