@@ -156,9 +156,10 @@ level's constraints, the floorplan and scan target checks and the bad
 inputs of the project's checks, the SLVT, hold-buffer and chain checks, the
 shift simulation through the partition's chains and the equivalence of each
 level's last netlist with its RTL. `.ci/run` installs the Debian packages
-it needs and calls it. A run takes 25 to 65 minutes on this machine: a
-clean clone of commit 9dc7b7c, built as CI builds it with an empty HOME,
-passed in 24 minutes beside the top's sign-off.
+it needs and calls it. A run takes 25 to 65 minutes on this machine:
+clean clones of commits 9dc7b7c and dddb60b, built as CI builds them with
+an empty HOME, passed in 24 minutes (beside the top's sign-off) and 25
+minutes.
 
 `make signoff` rebuilds every level and runs the whole sign-off and the
 project's own scripts, the check of the top's shapes over the partitions
