@@ -406,7 +406,7 @@ Sizing parameter
 LANES is 2 in the design as built. With LANES set to 1, each partition has
 one lane, which handles atom ``2k`` in the word's own cycle and atom
 ``2k+1`` in the cycle after. ``in_ready`` then falls for one cycle after
-every data word, and after no other word (CONFIG and reserved words keep it
-high). The partition's results come one advancing edge later, so the
-latency is 14 cycles, and a pass ends 268 cycles after its first word was
-taken.
+every data word. After a CONFIG or reserved word it stays high, except while
+words taken during a stall still wait in the input stage. The partition's
+results come one advancing edge later, so the latency is 14 cycles, and a
+pass ends 268 cycles after its first word was taken.
