@@ -28,7 +28,12 @@ source $::env(TOP_FLOW_DIR)/useful_skew.tcl
 # partitions'
 source $::env(TOP_FLOW_DIR)/shift_balance.tcl
 
-# Repair setup and hold against them, then legalise
+# Split the tree's nets that the moves took over the slew aim
+source $::env(TOP_FLOW_DIR)/clock_leaves.tcl
+
+# Repair setup and hold against them, then legalise, and split the nets
+# that the legalisation stretched
 repair_timing_helper
 detailed_placement
+source $::env(TOP_FLOW_DIR)/clock_leaves.tcl
 check_placement -verbose

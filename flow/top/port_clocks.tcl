@@ -16,6 +16,7 @@ set reaches {25.0}
 # Registers moved onto one leaf at most; on run t24, 30 went onto one leaf
 set leaf_most 6
 set added {}
+source [file join [file dirname [info script]] clock_slew.tcl]
 set late_pattern {^u_output\.u_(pp|ex)_port\.(u_port/|u_spare/|port_valid_q|port_last|spare_valid|spare_last)}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -177,6 +178,18 @@ dict for {leaf errors} $leaf_errors {
   set old_parent [$input getNet]
   $input disconnect
   $input connect $parent
+
+  # Take the move back where the leaf's registers go over the slew aim
+  estimate_parasitics -placement
+  lassign [clock_net_slew $leaf_net] slew at
+  if {$slew > $::clock_slew_estimated} {
+    $input disconnect
+    $input connect $old_parent
+    estimate_parasitics -placement
+    puts [format "Clock tree: leaf %s not moved to %s, which would have %.1f ps of slew at %s" \
+      $leaf [$parent getName] $slew $at]
+    continue
+  }
   dict incr parent_added [$parent getName]
   dict set moved_leaves $leaf 1
   puts [format "Clock tree: leaf %s (%d port registers, %+.1f ps from their target) moved from %s to %s, %.1f um away, %+.1f ps expected" \
@@ -222,6 +235,22 @@ dict for {name inst} $port_registers {
   lassign $best net distance leaf_offset
   $iterm disconnect
   $iterm connect $net
+
+  # Take the move back where the leaf's registers go over the slew aim. On
+  # run t39 six registers moved from up to 24 um away stretched a leaf of
+  # u_input.g_port_slice[1] to 70 um, and its far registers read 116 ps of
+  # slew at SS.
+  estimate_parasitics -placement
+  lassign [clock_net_slew $net] slew at
+  if {$slew > $::clock_slew_estimated} {
+    $iterm disconnect
+    $iterm connect $own
+    estimate_parasitics -placement
+    puts [format "Clock tree: %s not moved to %s, which would have %.1f ps of slew at %s" \
+      $name [$net getName] $slew $at]
+    dict set added [$net getName] $leaf_most
+    continue
+  }
   dict incr added [$net getName]
   incr moved
   puts [format "Clock tree: %s moved from %s (%+.1f ps) to %s (leaf mean %+.1f ps, %.1f um away)" \

@@ -39,7 +39,8 @@ TOP_FLOOR_HOOKS := $(TOP_CONFIG) flow/top/outline.tcl flow/top/floorplan.tcl flo
 TOP_PLACE_HOOKS := $(TOP_CONFIG) flow/top/stitch.tcl flow/top/ready.tcl flow/top/repair.tcl flow/common/scan_stitch.tcl \
   $(TOP_PARTITION_NETLIST)
 TOP_CTS_HOOKS := $(TOP_CONFIG) flow/top/cts_pre.tcl flow/top/cts.tcl flow/top/port_clocks.tcl \
-  flow/top/lockup_clocks.tcl flow/top/useful_skew.tcl flow/top/shift_balance.tcl
+  flow/top/lockup_clocks.tcl flow/top/useful_skew.tcl flow/top/shift_balance.tcl \
+  flow/top/clock_slew.tcl flow/top/clock_leaves.tcl
 TOP_GRT_HOOKS := $(TOP_CONFIG) tools/hooks/top_grt_pre.tcl
 TOP_ROUTE_HOOKS := $(TOP_CONFIG) tools/hooks/top_route_post.tcl flow/top/supply_vias.tcl \
   $(TOP_SDC_FILES)
@@ -121,7 +122,7 @@ route-top: $(TOP_RESULTS)/5_route.odb
 # count the budgets from a register near the mean, whose shared tree gives
 # some port paths a credit that sign-off does not (tools/hooks/top_eco.tcl).
 # The session routes what it changed; the layout goes on to the final stage.
-TOP_ECO_HOOKS := tools/hooks/top_eco.tcl flow/top/lockup_taps.tcl flow/top/shift_trim.tcl $(TOP_SDC_FILES)
+TOP_ECO_HOOKS := tools/hooks/top_eco.tcl flow/top/lockup_taps.tcl flow/top/shift_trim.tcl flow/top/clock_slew.tcl $(TOP_SDC_FILES)
 top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
 top_eco = ECO_CORNER=$(1) ECO_LIBS="$(2)" ECO_ODB=$(abspath $(3)) ECO_OUT=$(abspath $(4)) \
   ECO_SDC=$(abspath $(TOP_SDC)) ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
