@@ -89,8 +89,8 @@ for {set round 1} {$round <= $split_rounds} {incr round} {
     # standing at the load of that half nearest to the driver. Where the
     # longer input wire slows the input net's loads past the aim, and by
     # more than split_parent_rise, the copy stands beside the driver
-    # instead: on a first trial a copy hung 60 um away from a BUFx2 made 179
-    # ps of slew there.
+    # instead: on a first trial a copy hung on a BUFx2's net made 179 ps of
+    # slew there.
     incr added
     incr ::clock_split_count
     set parent [$input getNet]
