@@ -16,8 +16,8 @@ revised plan with the first pass's figures, and R16 to R20 from a review of
 the reshaped floorplan. R21 to R25 come from a review of the move of the
 partition's memories to its port edge and of how the memories' power is
 counted. R26 to R29 are faults that the runs t20 to t27 showed, and R30 to
-R35 faults that t27's sign-off and the runs t31 to t38 showed, each with
-the case that failed.
+R35 faults that t27's sign-off and the runs t31 to t38 showed, and R36 a
+fault that t39's sign-off showed, each with the case that failed.
 
 Each finding below has a test or run that covers it. The status column says
 what has been run, on the commit that the README names.
@@ -497,4 +497,22 @@ what has been run, on the commit that the README names.
      - Not fixed. Per-slice copies of the ready logic, which take a level
        of the tree off the path, are the next step.
      - Sign-off's slack on the rebuilt top.
-     - open (listed)
+     - passes in sign-off on t39 (+1.7 ps) and t40 (+5.2 ps on the
+       ``pp_ready`` path, +3.8 ps worst); the margin stays thin
+   * - R36
+     - Steps after the clock tree took its nets over the slew limit: the
+       port clock step moved registers onto a far leaf, the repair's
+       legalisation stretched leaves of about 60 port registers along the
+       port strip, and the routed lockup tap step routed a branch net of
+       clock gates again. Sign-off read 107.4 ps at TT at 95 register
+       clock pins (t39).
+     - medium
+     - Each of these steps holds the clock pins of the nets it changes to
+       the tree builder's aim at SS, four fifths of the limit by estimate
+       and nine tenths extracted, and takes back a move over it; the clock
+       tree stage splits every net over the aim before and after its
+       repair.
+     - Sign-off's clocks check on the rebuilt top.
+     - partly, on run t40: every register clock pin but the stagger loop's
+       within 48.0 ps at SS and 40.4 ps at TT in sign-off; the loop's 22
+       registers over the limit remain (R32, listed)

@@ -1,19 +1,19 @@
 name,figure,value
 columbine_hb,bench_latency_cycles,13
 columbine_hb,bench_pass_cycles,140
-columbine_hb,cell_area_um2,14155.3
+columbine_hb,cell_area_um2,13959.3
 columbine_hb,core_area_um2,29711.5
 columbine_hb,die_area_um2,91139.6
 columbine_hb,excepted_endpoints,23844
 columbine_hb,exceptions,17
-columbine_hb,hold_slack_ns,0.00127
+columbine_hb,hold_slack_ns,0.002127
 columbine_hb,max_delays_ns,13.2407
 columbine_hb,period_ns,0.7407
-columbine_hb,power_mw,459.219
-columbine_hb,setup_slack_ns,0.001691
+columbine_hb,power_mw,459.575
+columbine_hb,setup_slack_ns,0.003827
 columbine_hb,synth_cells,60615
 columbine_hb,timed_endpoints,131944
-columbine_hb,wire_length_um,1.1823e+06
+columbine_hb,wire_length_um,1.16806e+06
 hb_partition,bench_latency_cycles,13
 hb_partition,bench_pass_cycles,140
 hb_partition,cell_area_um2,6801

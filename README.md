@@ -13,38 +13,39 @@ the clock hub with its delay-locked shift stagger).
 
 ![Columbine-HB top, routed: the band with the four partitions above and below it](doc/images/columbine_hb.png)
 
-## Main at run t39
+## Main at run t40
 
 Main carries two changes of the reset in the RTL, made after the freeze for
-a bug report and laid out once as run t39 (the document Runs, section Run
+a bug report and laid out first as run t39 (the document Runs, section Run
 t39). A reset now writes the CONFIG words that wait behind stalled streams
 before it clears the input side, so every CONFIG word taken more than 8
 cycles before ``rst_n`` falls acts. In test mode ``rst_n`` now passes the
 synchronizer's output register, so it reaches no port through logic, and
 ``in_ready`` rises after the third ``scan_clk`` edge with ``rst_n`` high
-(the interface, sections Reset and Test modes). The flow's gate reads
-shift-mode hold from each group clock's mean arrival, and a new project
-check holds the scan port registers to the port register window in func.
+(the interface, sections Reset and Test modes). Run t40 lays the same RTL
+out with a mend of the top's clock slew: the steps after the clock tree
+keep the clock pins of the nets they change within the tree's slew aim at
+SS, and the clock tree stage splits the nets that its repair stretched
+(Runs, section Run t40).
 
-The figures below are those of t39, built from commit 9dc7b7c (the code
-and flow of main; later commits change records, documents and the pending
-list), and of its sign-off at commit 71507ab, which differs from 9dc7b7c
-in the pending list alone. A clean clone of 9dc7b7c, built as CI builds
-it, gave t39's layouts file for file.
+The figures below are those of t40, built from commit 391e503 (the code
+and flow of main; later commits change a comment, records, documents and
+the pending list), and of its sign-off at commit c4e7fe5. A clean clone of
+commit 2fe31e9, built as CI builds it, gave t40's layouts file for file.
 
 **The partition is signed off; the top is not.** The partition is p13,
 unchanged since release 1.0, and gives SIGNOFF PASS again on main (29
-checks). The top's whole sign-off on t39 gives SIGNOFF OPEN: 27 checks
-pass, and clocks fails only on the item that sign-off's pending list
-names. Every setup and hold path meets in every mode at SS, TT and FF (setup +1.7 ps at SS in func,
-``pp_ready`` to ``spare_last``; hold +1.3 ps at FF in capture, at an input
-port register). The electrical check, port skew and capture-mode hold,
-open in release 1.0, pass. Open is the clock slew at 95 of 20,614 register
-clock pins, up to 107.4 ps at TT against 60 ps, on five nets of the tree
-(listed in sign-off's pending list).
+checks). The top's whole sign-off on t40 gives SIGNOFF OPEN: 28 checks
+pass, and clocks fails only on the item that sign-off's pending list names.
+Every setup and hold path meets in every mode at SS, TT and FF (setup +3.8
+ps at SS in func; hold +2.1 ps at FF in capture). The electrical check and
+port skew pass. Open is the clock slew at 22 of the stagger loop's 26
+registers on the delay line's root net, up to 62.9 ps at TT against 60 ps,
+as in release 1.0. Every other register clock pin is within 48.0 ps at SS
+and 40.4 ps at TT, and the partitions' clock pins within 51.6 ps at SS.
 
-The project's scripts pass on t39: flat timing in every mode at SS and FF,
-the stagger within 41.6 ps of every slot (83.3 ps allowed), the port
+The project's scripts pass on t40: flat timing in every mode at SS and FF,
+the stagger within 35.4 ps of every slot (83.3 ps allowed), the port
 window check, SLVT, hold-buffer share, chains, shift-workload IR, the shift
 simulations through both levels' chains and the equivalence of both
 levels' netlists with their RTL.
@@ -59,29 +60,30 @@ Release 1.0 run, in the runs folder). The partition gave SIGNOFF PASS and
 passed sign-off's release bars. The top gave SIGNOFF OPEN, with slack
 (capture-mode hold at one input port), clocks (port skew and slew) and
 electrical (one port without a buffer) open. The hand-off views and the
-integration notes' figures are R1's and have not been rebuilt for t39.
+integration notes' figures are R1's and have not been rebuilt for t40.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 740.7 ps at SS, every mode | partition +7.2 ps; top: every path met in every mode at SS, TT and FF, worst +1.7 ps (func at SS, ``pp_ready`` to ``u_output.u_pp_port.spare_last``) | t39 (sign-off) |
-| Hold | every mode, SS and FF | partition +13.1 ps; top +1.3 ps (capture at FF, ``in_data[237]`` to its port register), func and shift +5.2 ps at FF | t39 (sign-off) |
+| Clock, setup | 740.7 ps at SS, every mode | partition +7.2 ps; top: every path met in every mode at SS, TT and FF, worst +3.8 ps (func at SS, ``u_output.u_pp_port.u_port/q[464]`` to ``pp_data[464]``; ``pp_ready`` to ``spare_last`` +5.2 ps) | t40 (sign-off) |
+| Hold | every mode, SS and FF | partition +13.1 ps; top +2.1 ps (capture at FF, ``u_part1`` to ``u_record.g_chunk[2].u_data.q[76]``), func and shift +5.0 ps at FF | t40 (sign-off) |
+| Clock slew | 60 ps at every register clock pin | 62.9 ps at TT at 22 registers of the stagger loop (open); every other register within 40.4 ps at TT and 48.0 ps at SS | t40 (sign-off) |
 | Latency | at most 16 cycles | 13 cycles on both streams | bench `workload` |
 | Pass | at most 144 cycles | 140 cycles | bench `workload` |
-| Partition utilisation | 66% | 66.0% | t39 (sign-off) |
-| Outline | about 1.25:1, channels at most 10 um | 337.554 x 270.0 um, 1.250:1, channels 4.008 um; die 91,140 um2 (goal 92,500), partition 15,173 um2 (goal 15,400) | t39 (sign-off) |
-| SLVT | at most 28% of cells | 0% at both levels | project's scripts on t39 |
-| Hold buffers | under 7% of cell area, all levels together | 5.84% over all levels | project's scripts on t39 |
-| Scan chains | within 5%, no group over 25% | partition 6 x 1,041; top 32 chains within 0.79%, groups 13.7% (each partition), 22.2% (top A), 22.9% (top B), 24 lockup latches | project's scripts on t39 |
-| Stagger slots | k T/6 within 83.3 ps, high time 45 to 55% | within 41.6 ps at SS (top B), 33.6 ps at TT and 34.8 ps at FF; high times 50.1 to 50.8%; taps 12/1, 32/5, 56/1 | project's scripts on t39 |
-| Static IR, partition | 0.5% | 0.41% (VDD), 0.39% (VSS) | t39 (sign-off) |
-| Static IR, top | 1.9% | 1.07% on VDD and 1.09% on VSS, with each partition at 90.65 mW; with the partition's 0.41% and 0.39%, 1.48% and 1.48% against 2.4% | t39 (sign-off) |
-| Shift-workload IR | 3% at 1.25 x, both levels | top 0.47% (VDD), 0.63% (VSS); partition 0.60 mV (VDD), 0.57 mV (VSS) at 1.0 x | project's scripts on t39 |
-| Power | about 91 mW a partition | 90.65 mW a partition (workload, TT); top 459.2 mW (workload, TT) | t39 (sign-off) |
-| Cells | about 70,000 a partition, 30,000 top | partition 39,597 synthesized, 46,171 placed; top 60,615 synthesized, 91,916 placed | t39 (sign-off) |
-| Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 20/20; partition 30/30 and 19/20 | t39 (sign-off) |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | t39 (sign-off) |
+| Partition utilisation | 66% | 66.0% | t40 (sign-off) |
+| Outline | about 1.25:1, channels at most 10 um | 337.554 x 270.0 um, 1.250:1, channels 4.008 um; die 91,140 um2 (goal 92,500), partition 15,173 um2 (goal 15,400) | t40 (sign-off) |
+| SLVT | at most 28% of cells | 0% at both levels | project's scripts on t40 |
+| Hold buffers | under 7% of cell area, all levels together | 5.25% over all levels | project's scripts on t40 |
+| Scan chains | within 5%, no group over 25% | partition 6 x 1,041; top 32 chains within 0.79%, groups 13.7% (each partition), 22.2% (top A), 22.9% (top B), 24 lockup latches | project's scripts on t40 |
+| Stagger slots | k T/6 within 83.3 ps, high time 45 to 55% | within 35.4 ps at SS (top B), 32.1 ps at TT and 32.7 ps at FF; high times 50.1 to 50.8%; taps 12/1, 32/5, 56/1 | project's scripts on t40 |
+| Static IR, partition | 0.5% | 0.41% (VDD), 0.39% (VSS) | t40 (sign-off) |
+| Static IR, top | 1.9% | 1.04% on VDD and 1.08% on VSS, with each partition at 90.65 mW; with the partition's 0.41% and 0.39%, 1.45% and 1.47% against 2.4% | t40 (sign-off) |
+| Shift-workload IR | 3% at 1.25 x, both levels | top 0.47% (VDD), 0.63% (VSS); partition 0.60 mV (VDD), 0.57 mV (VSS) at 1.0 x | project's scripts on t40 |
+| Power | about 91 mW a partition | 90.65 mW a partition (workload, TT); top 459.6 mW (workload, TT) | t40 (sign-off) |
+| Cells | about 70,000 a partition, 30,000 top | partition 39,597 synthesized, 46,171 placed; top 60,615 synthesized, 87,603 placed | t40 (sign-off) |
+| Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 20/20; partition 30/30 and 19/20 | t40 (sign-off) |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | t40 (sign-off) |
 
 `LANES` is 2, the top of its range, because the partition synthesizes to
 about 40,000 cells against the estimated 70,000. No logic was added to reach
@@ -97,7 +99,7 @@ flow's port budgets and the routed repair).
 
 ## What is closed and what is open
 
-Closed on main (run t39, commit 9dc7b7c):
+Closed on main (run t40, commit 391e503):
 
 - RTL of both levels, with the reference model and a self-checking
   testbench of twelve sign-off runs, among them ``configreset`` (CONFIG
@@ -108,15 +110,15 @@ Closed on main (run t39, commit 9dc7b7c):
 - The partition (p13), with SIGNOFF PASS in all three modes at SS and FF on
   main and sign-off's release bars passing in release 1.0 (R1), with one
   supply pin a net over its 990 strap pieces.
-- At the top, in sign-off on t39: every setup and hold path in every mode
+- At the top, in sign-off on t40: every setup and hold path in every mode
   at SS, TT and FF, the electrical check (every port on its buffer), port
-  skew (every port register within 37 ps of the mean in func), lvs, drc,
-  routing, power, ir and the remaining checks but clocks (below).
-- The flow's gate in every mode at SS and FF, shift-mode hold included,
-  which it now reads without the common-path artefact at top B's scan
-  ports; a lockup latch clocked from the wrong group fails it
+  skew (every port register within 37 ps of the mean in func), the clock
+  slew of every register but the stagger loop's (below), lvs, drc,
+  routing, power, ir and the remaining checks.
+- The flow's gate in every mode at SS and FF, shift-mode hold included; a
+  lockup latch clocked from the wrong group fails it
   (``make gate-top-shift-bad``).
-- The project's scripts on t39: flat timing, stagger, shift taps, the port
+- The project's scripts on t40: flat timing, stagger, shift taps, the port
   window of the 64 scan port registers in func (``make check-port-window``,
   which holds the registers that sign-off's timing offsets leave out of its
   own window), SLVT, hold-buffer share, chains, shift-workload IR, the
@@ -126,23 +128,22 @@ Closed on main (run t39, commit 9dc7b7c):
 Open on main (each stands in sign-off's pending list with its figure and
 cause):
 
-- Top clock slew at 95 of 20,614 register clock pins, up to 107.4 ps at TT
-  against 60 ps: the stagger loop's registers on the delay line's root net
-  (as in release 1.0), one gated leaf of the input port registers of
-  ``u_input.g_port_slice[1]``, two leaves of pp stream port registers and
-  four registers below a branch net of top B that the lockup tap step
-  routed again. Attempt on t39: a clock-path transition limit in the routed
-  repair's session, which counted the pins but changed no clock net. A
-  buffer of the loop's own passed on t33 but clocked the phase detector
-  late.
+- Top clock slew at 22 of the stagger loop's 26 registers on the delay
+  line's root net, up to 62.9 ps at TT against 60 ps (87.5 ps at SS), as
+  in release 1.0. The tree leaves that net as drawn, so that no buffer
+  moves the loop's lock point. A buffer of the loop's own passed on t33
+  but clocked the phase detector late, against the design specification,
+  and keeping the detector on the line's input cost the ready paths their
+  setup (t37).
 - The top's release bars (``--release``) were not run, since an item is
-  open, and the hand-off views were not rebuilt for t39.
-- A weakness of the routed repair stage: its lockup tap and shift trim
-  steps act on figures that the stage itself measures at SS by placement
-  estimates, while the stagger and slew are judged later on extracted
-  wires at three corners, so a later layout may need other trims.
+  open, and the hand-off views were not rebuilt for t40.
+- A weakness of the routed repair stage: its shift trim step acts on a
+  figure that the stage itself measures at SS by placement estimates,
+  while the stagger is judged later on extracted wires at three corners,
+  so a later layout may need another trim. Its lockup tap step now reads
+  the extracted slew of the nets it routes again.
 
-Every ECO step that the flow has runs on t39 (the routed repair stage, with
+Every ECO step that the flow has runs on t40 (the routed repair stage, with
 its lockup tap and shift trim steps); no earlier ECO script was retired.
 
 ## Building and testing
@@ -156,19 +157,18 @@ level's constraints, the floorplan and scan target checks and the bad
 inputs of the project's checks, the SLVT, hold-buffer and chain checks, the
 shift simulation through the partition's chains and the equivalence of each
 level's last netlist with its RTL. `.ci/run` installs the Debian packages
-it needs and calls it. A run takes 25 to 65 minutes on this machine:
-clean clones of commits 9dc7b7c and dddb60b, built as CI builds them with
-an empty HOME, passed in 24 minutes (beside the top's sign-off) and 25
-minutes.
+it needs and calls it. A run takes 25 to 65 minutes on this machine: a
+clean clone of commit 2fe31e9, built as CI builds it with an empty HOME,
+passed in 28 minutes beside the top's sign-off and gave t40's layouts file
+for file.
 
 `make signoff` rebuilds every level and runs the whole sign-off and the
 project's own scripts, the check of the top's shapes over the partitions
 among them. It runs outside CI. The block is timed without crosstalk, and
 its layout repairs none. The top's sign-off takes four threads
-(`TOP_SIGNOFF_THREADS`); on t39 it took 1 hour 15 minutes with nothing
-beside it, its memory group at most 30.2 GiB with page cache and its
-largest process 15.3 GB, and on release run R1 3 hours 29 minutes beside
-other runs. It runs only
+(`TOP_SIGNOFF_THREADS`); on t40 it took 1 hour 25 minutes beside the
+project's scripts and a CI run, its memory group at most 25.3 GiB with page
+cache, and on release run R1 3 hours 29 minutes beside other runs. It runs only
 once the committed shift taps are found to be those of the rebuilt layout
 (`make shift-taps` writes them). `make handoff` builds the views for chip
 integration into `build/handoff` (the integration notes list them). Other
