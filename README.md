@@ -28,7 +28,7 @@ keep the clock pins of the nets they change within the tree's slew aim at
 SS, and the clock tree stage splits the nets that its repair stretched
 (Runs, section Run t40).
 
-The figures below are those of t40, built from commit 391e503 (the code
+The figures below are those of t40, built from commit 48c85a1 (the code
 and flow of main; later commits change a comment, records, documents and
 the pending list), and of its sign-off at commit c4e7fe5. A clean clone of
 commit 2fe31e9, built as CI builds it, gave t40's layouts file for file.
@@ -99,7 +99,7 @@ flow's port budgets and the routed repair).
 
 ## What is closed and what is open
 
-Closed on main (run t40, commit 391e503):
+Closed on main (run t40, commit 48c85a1):
 
 - RTL of both levels, with the reference model and a self-checking
   testbench of twelve sign-off runs, among them ``configreset`` (CONFIG
