@@ -125,8 +125,8 @@ Closed on main (run t40, commit 48c85a1):
   shift simulations through the chains of both levels, equivalence of both
   levels' netlists with their RTL, and the floorplan and scan targets.
 
-Open on main (each stands in sign-off's pending list with its figure and
-cause):
+Open on main (the first stands in sign-off's pending list with its figure
+and cause):
 
 - Top clock slew at 22 of the stagger loop's 26 registers on the delay
   line's root net, up to 62.9 ps at TT against 60 ps (87.5 ps at SS), as
@@ -142,6 +142,9 @@ cause):
   while the stagger is judged later on extracted wires at three corners,
   so a later layout may need another trim. Its lockup tap step now reads
   the extracted slew of the nets it routes again.
+- Thin margins on t40: hold +2.1 ps (capture at FF), setup +3.8 ps (func
+  at SS), and the port window's earliest listed register 33.2 ps before
+  the mean at SS against 37 ps (21.4 ps on t39).
 
 Every ECO step that the flow has runs on t40 (the routed repair stage, with
 its lockup tap and shift trim steps); no earlier ECO script was retired.
