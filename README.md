@@ -160,10 +160,10 @@ level's constraints, the floorplan and scan target checks and the bad
 inputs of the project's checks, the SLVT, hold-buffer and chain checks, the
 shift simulation through the partition's chains and the equivalence of each
 level's last netlist with its RTL. `.ci/run` installs the Debian packages
-it needs and calls it. A run takes 25 to 65 minutes on this machine: a
-clean clone of commit 2fe31e9, built as CI builds it with an empty HOME,
-passed in 28 minutes beside the top's sign-off and gave t40's layouts file
-for file.
+it needs and calls it. A run takes 25 to 65 minutes on this machine:
+clean clones of commits 2fe31e9 and 863b480, built as CI builds them with
+an empty HOME, passed in 28 minutes (beside the top's sign-off) and 31
+minutes, and gave t40's layouts file for file.
 
 `make signoff` rebuilds every level and runs the whole sign-off and the
 project's own scripts, the check of the top's shapes over the partitions
