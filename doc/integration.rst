@@ -18,9 +18,9 @@ a clean checkout, and ``make help-handoff`` lists a target for each view.
 No view is committed. A view that cannot be built fails its target, and
 each view is checked against the layout that it comes from before you
 receive it. The statuses and figures below are those of release run R1.
-The views have not been built from run t39, the layout of main, whose
-reset changes alter the test-mode reset timing (the Columbine-HB
-interface, section Test modes).
+The views have not been built from the layout of main, which the README
+names; its reset changes alter the test-mode reset timing (the
+Columbine-HB interface, section Test modes).
 
 ==============  ==============================================  ===========================  ==================================
 View            Contents                                        Rests on                     Status on release run R1
